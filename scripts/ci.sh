@@ -21,7 +21,7 @@ step() {
   fi
 }
 
-step bench make mutants
+step bench make coverage
 step place make place
 step early make early
 step floorplan make check-floorplan

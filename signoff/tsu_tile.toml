@@ -108,3 +108,10 @@ reason = "register-port request and read data, held in the launching domain unde
 scheme = "qualified"
 from = ["u_port_block.write_kind", "u_port_block.write_data", "u_port_block.snapshot_port"]
 reason = "port words from the core and port snapshots to the core, held under their four-phase level handshakes"
+
+# Coverage
+
+[[coverage.exclude]]
+module = "link_rx"
+text = ["default: cfg_rdata <= '0;"]
+reason = "cfg_port sends link_rx only ROUTE addresses, which take the route branch, and 0x3000 to 0x3002, which the three items decode, and it answers every other address with cfg_error itself"

@@ -762,7 +762,60 @@
       check(cfg_ack === 1'b0, "acknowledge stays high after a held request fell");
     end
 
+    test_cfg_reset_behind_busy_bank();
     test_core_release_under_stream();
+  endtask
+
+  // A register-port reset while a local-memory write waits in the core for
+  // its bank. All eight threads load from bank 3 in every cycle, so the write
+  // crosses and then stays pending until they halt. The next access, raised
+  // in the first cycle after the release, must wait for it and must not
+  // return its result.
+  localparam bit [15:0] BUSY_BANK_WORD = 16'h0E40;
+  localparam bit [15:0] BUSY_BANK_NEIGHBOUR = 16'h0E41;
+
+  task automatic test_cfg_reset_behind_busy_bank();
+    rv_program loader = new('h0800);
+    bit [31:0] value;
+    bit error;
+    bit ok;
+
+    halt_all_threads();
+    cfg_write32(BUSY_BANK_WORD, 32'h0);
+    cfg_write32(BUSY_BANK_NEIGHBOUR, 32'h4E58_0001);
+    io_prologue(loader);
+    loader.li(S2, 'h3000);
+    for (int i = 0; i < 96; i++)
+      loader.put(lw(T0, 4 * i, S2));
+    halt(loader);
+    load_program(loader);
+    for (int t = 0; t < 8; t++)
+      cfg_write32(reg_thread_pc(t), loader.origin);
+    for (int t = 0; t < 8; t++)
+      cfg_write32(reg_thread_control(t), 1);
+
+    // Write to the busy bank, driven on the pins so that the reset can cut it.
+    // The last thread's first fetches leave the bank a free cycle or two, so
+    // the write waits until every thread is loading.
+    wait_cfg(2);
+    cfg_write = 1;
+    cfg_addr = BUSY_BANK_WORD;
+    cfg_wdata = 32'h4E58_0000;
+    cfg_req = 1;
+    wait_cfg(10);
+    check(cfg_ack === 1'b0, "register-port write completed while eight threads loaded from its bank");
+    cfg_rst_n = 0;
+    #(100ns);
+    cfg_req = 0;
+    @(negedge cfg_clk);
+    #(CFG_PERIOD - 0.5);
+    cfg_rst_n = 1;
+
+    cfg_access(0, BUSY_BANK_NEIGHBOUR, 0, value, error);
+    check(!error, "read behind a write cut by a register-port reset completed with an error");
+    check_equal(value, 32'h4E58_0001, "read behind a write cut by a register-port reset");
+    wait_halted(8'hFF, 20, ok);
+    cfg_expect(BUSY_BANK_WORD, 32'h4E58_0000, "write that had crossed into the core before a register-port reset");
   endtask
 
   // The core leaves reset while local packets keep arriving, at twelve phases

@@ -40,7 +40,7 @@ Closed at this milestone:
   and four bad-rule variants, each caught). Their five counterexamples are bench cases.
 - The full RTL at `NUM_CHANENDS` = 8. All twelve bench runs pass, and the workload run gives the
   four figures above. Mutants: 27 of 30 over all modules and 19 of 20 in control logic; coverage
-  99.83% of lines and 99.75% of branches (runs/mutants.rst).
+  100% of lines and of branches, with one unreachable case default excluded (runs/coverage.rst).
 - Constraints for `func` and `shift`, with every crossing bounded; sign-off's `crossings` check
   passes 12 of 12 on the placed database, and `signoff run --early` passes its checks.
 - The flow through placement on a designed floorplan, with the power grid of the plan, eight scan
@@ -73,16 +73,17 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make mutants` | the testbench and its mutant check |
+| `make coverage` | the testbench with its coverage and mutant checks, as CI runs it |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make checks` | the four-state reset, scan shift, hold-share and clock-tree scripts |
 | `make model` | the Murphi models of the crossings and the east output (outside CI) |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
-The test command is `make ci`. It runs the testbench and mutants, the flow through placement
-(which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply), `signoff run --early` on the placed database, and the floorplan check,
-and ends with a line `ci: N passed, N failed`.
+The test command is `make ci`. It runs the testbench with coverage and mutants, the flow through
+placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
+check, and ends with a line `ci: N passed, N failed`.
 
 ## Documents
 
