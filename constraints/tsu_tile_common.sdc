@@ -19,6 +19,7 @@ foreach reset {core_rst_n link_rst_n port_rst_n cfg_rst_n} clock {core_clk link_
   if {![llength [get_clocks -quiet $clock]]} continue
   # Asynchronous reset: released through a synchronizer, so one period of the clock it releases into is ample
   set_max_delay -ignore_clock_latency [get_property [get_clocks $clock] period] -from [get_ports $reset]
-  # Asynchronous reset: no launching clock, so no hold check
-  set_false_path -hold -from [get_ports $reset]
+  # Asynchronous reset: no launching clock, so no hold check into the functional clocks. Where scan_clk is
+  # defined as well, the shift removal check stays, so that hold repair sees it.
+  set_false_path -hold -from [get_ports $reset] -to [get_clocks $clock]
 }

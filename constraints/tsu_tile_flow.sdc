@@ -25,6 +25,12 @@ source [file join $constraints_dir tsu_tile_ports.sdc]
 source [file join $constraints_dir tsu_tile_crossings.sdc]
 source [file join $constraints_dir tsu_tile_scan.sdc]
 
+# Resets in shift
+# The reset pins reach every register of their domain when test_mode bypasses the synchronizers, and the
+# removal check there needs hold repair like the chains. The setup side stays under the functional bound above.
+set_input_delay {*}$tester_reference -max 0.0 [get_ports {*_rst_n}]
+set_input_delay {*}$tester_reference -min 0.0 [get_ports {*_rst_n}]
+
 # test_mode is static in either mode, so one core period to every pin it reaches is ample
 set_max_delay -ignore_clock_latency 8.695 -from [get_ports test_mode]
 # test_mode has no launching clock, so no hold check

@@ -89,7 +89,6 @@ report_tns
 # Timing repair
 # Setup is repaired first, because hold buffers on a path that later needs setup repair are wasted. The flow
 # SDC leaves test_mode and scan_en free, so the shift paths are repaired in the same pass as functional ones.
-set hold_margin 0.03
 repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
@@ -107,8 +106,9 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Trunk rule
-# Twice the default width and spacing on the nets between tree buffers. Leaf nets keep the default rule,
-# so that their many short connections stay on the lower layers.
+# Twice the default width and spacing on the long nets between tree buffers. With the rule on every net
+# above the leaves, global routing did not converge, so leaf nets and short trunk nets keep the default
+# rule and their many short connections stay on the lower layers.
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set widths {}
@@ -120,6 +120,7 @@ foreach layer_name {Metal4 Metal5} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set trunk_nets 0
+set trunk_min_span 200.0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set leaf 0
@@ -129,7 +130,9 @@ foreach net [[ord::get_db_block] getNets] {
       set leaf 1
     }
   }
-  if {!$leaf} {
+  set box [$net getTermBBox]
+  set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+  if {!$leaf && $span >= $trunk_min_span} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }

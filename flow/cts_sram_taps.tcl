@@ -5,8 +5,11 @@ set block [ord::get_db_block]
 set domains {core_clk link_clk port_clk cfg_clk}
 set max_fanout 8
 set max_climb 8
-# Placement parasitics read the tree differently from extraction, so the taps aim a little early
-set tap_margin 0.1
+# The local-memory read path binds the core clock, and every SRAM input has several nanoseconds of setup to
+# spare, so the taps aim well ahead of the mean
+set tap_margin 0.4
+# An SRAM clock pin counts in its domain's skew, so no tap goes further ahead of the latest register than this
+set skew_cap 0.55
 
 # Functional clocks only
 # The flow SDC lets scan_clk reach every register as well, and its longer path would hide the functional
@@ -16,16 +19,22 @@ set_case_analysis 0 [get_ports test_mode]
 # Mean register arrival by domain
 # The two-port SRAMs' views make them registers too, so macro pins are left out
 set mean_arrival [dict create]
+set latest_arrival [dict create]
 foreach domain $domains {
   set total 0.0
+  set latest 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks $domain] -edge_triggered -clock_pins] {
     if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
     incr count
   }
   dict set mean_arrival $domain [expr {$total / $count}]
-  puts [format "%s: %d registers, mean clock arrival %.3f ns" $domain $count [dict get $mean_arrival $domain]]
+  dict set latest_arrival $domain $latest
+  puts [format "%s: %d registers, mean clock arrival %.3f ns, latest %.3f ns" $domain $count \
+    [dict get $mean_arrival $domain] $latest]
 }
 
 proc driver_of {net} {
@@ -80,10 +89,17 @@ foreach inst [$block getInsts] {
       if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
       set parent [[$buffer findITerm A] getNet]
       if {[input_loads $parent] >= $max_fanout} break
+      set child [$clock_input getNet]
       $clock_input disconnect
       $clock_input connect $parent
-      incr levels
       estimate_parasitics -placement
+      if {[get_property $pin arrival_max_rise] < [dict get $latest_arrival $domain] - $skew_cap} {
+        $clock_input disconnect
+        $clock_input connect $child
+        estimate_parasitics -placement
+        break
+      }
+      incr levels
     }
     puts [format "%-44s %-9s %9.3f %9.3f %9.3f %7d" [get_full_name $pin] $domain $before \
       [get_property $pin arrival_max_rise] $mean $levels]

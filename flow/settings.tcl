@@ -30,3 +30,7 @@ set place_density 0.62
 set place_dont_use {sg13g2_sighold sg13g2_dfrbp_2}
 set place_setup_margin 0.0
 set place_max_utilization 70
+
+# Clock tree and repair
+set hold_margin 0.05
+set eco_hold_margin 0.02

@@ -1,0 +1,102 @@
+# Timing ECO on the routed database: setup and hold repair with extracted parasitics, then incremental routing
+
+set build $::env(FLOW_BUILD)
+set sdc $::env(FLOW_SDC)
+source flow/settings.tcl
+source flow/constraints.tcl
+
+read_db $build/5_route.odb
+source flow/corners.tcl
+set_thread_count $::env(FLOW_THREADS)
+set ::clock_tree_built 1
+read_constraints $sdc
+set_routing_layers -signal $routing_layer_bottom-$signal_layer_top -clock Metal4-Metal5
+set_dont_use $place_dont_use
+
+# Parasitics
+# The routed database is extracted in the timing report's own session, because extraction here would drop
+# the router's patches from the database that this stage writes
+read_spef -corner slow $build/reports/5_route_func.spef
+read_spef -corner fast $build/reports/5_route_func.spef
+
+puts "before the ECO:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+
+# Nothing to mend
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+  puts "ECO: no violation, the routed database is kept as it is"
+  write_db $build/5_eco.odb
+  return
+}
+
+# Connections before the edits
+# A net whose pins change or move loses its wires, so the router rebuilds it whole
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set block [ord::get_db_block]
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set signatures [$net getName] [net_signature $net]
+}
+
+# Repair
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization -verbose
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Wires of changed nets
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "ECO: $changed nets new or changed"
+global_route -end_incremental -allow_congestion
+
+# Detailed route and antennas
+utl::teeStringBegin
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -bottom_routing_layer $routing_layer_bottom \
+  -top_routing_layer $signal_layer_top -verbose 1
+set log [utl::teeStringEnd]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+if {![llength $counts]} {
+  error "ECO detailed route: no violation count in the router's output"
+}
+set violations [lindex $counts end]
+set antenna_nets [check_antennas -report_file $build/reports/5_eco_antenna.rpt]
+puts "ECO: router violations $violations, antenna violations on $antenna_nets nets"
+if {$violations > 0} {
+  write_db $build/5_eco_failed.odb
+  error "ECO detailed route did not converge: $violations violations, see $build/reports/5_eco_drc.rpt"
+}
+
+puts "after the ECO, with the routed stage's extraction on unchanged nets:"
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+write_db $build/5_eco.odb
