@@ -10,6 +10,7 @@ all: place
 
 include flow/Makefile.inc
 include flow/Makefile.route.inc
+include flow/Makefile.handoff.inc
 include scripts/Makefile.inc
 
 # Protocol models, outside CI
@@ -34,7 +35,8 @@ early: $(FLOW_BUILD)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# Every result from the sources to GDS, then the sign-off command and our own checks on the final views.
+# Every result from the sources to GDS, then the sign-off command, our own checks on the final views and
+# the hand-off views.
 # Each part runs even when another fails, and the run records its figures in runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 FINAL_CHECKS = RESET_XCHECK_NETLIST=$(FLOW_BUILD)/6_final.v SCAN_NETLIST=$(FLOW_BUILD)/6_final.v \
@@ -44,6 +46,7 @@ signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tsu_tile || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 final-checks:

@@ -1,0 +1,43 @@
+# Bad hand-off views for flow/handoff_check.tcl, made from good ones: pin cfg_ack and the Metal5
+# obstruction gone from the LEF, the slow model passed off as the fast one, VSS a signal pin in the slow
+# model, a fill cell left in the netlist, a pin that matches nothing in the functional SDC and a file sourced
+# from the shift SDC
+
+set source $::env(CASE_SOURCE)
+set out $::env(CASE_OUT)
+file mkdir $out
+
+proc read_view {name} {
+  set channel [open $::source/$name]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_view {name text} {
+  set channel [open $::out/$name w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+set lef [read_view tsu_tile.lef]
+regsub {\n  PIN cfg_ack\n.*?\n  END cfg_ack} $lef {} lef
+regsub {\n    LAYER Metal5 ;\n[^\n]*RECT[^\n]*} $lef {} lef
+write_view tsu_tile.lef $lef
+
+set slow [read_view tsu_tile_slow.lib]
+write_view tsu_tile_fast.lib [string map {"library (tsu_tile_slow)" "library (tsu_tile_fast)"} $slow]
+regsub {pg_pin\("VSS"\) \{[^\}]*\}} $slow "pin(\"VSS\") {\n      direction : input;\n    }" slow
+write_view tsu_tile_slow.lib $slow
+
+set netlist [read_view tsu_tile.v]
+regsub {\nendmodule} $netlist "\n sg13g2_fill_2 case_filler ();\nendmodule" netlist
+write_view tsu_tile.v $netlist
+
+write_view tsu_tile_func.sdc "[read_view tsu_tile_func.sdc]set_false_path -to \[get_pins {u_case_missing/D}\]\n"
+write_view tsu_tile_shift.sdc "[read_view tsu_tile_shift.sdc]source constraints/tsu_tile_scan.sdc\n"
+
+write_view tsu_tile_pins.csv [read_view tsu_tile_pins.csv]
+foreach name {tsu_tile.gds tsu_tile_slow.spef tsu_tile_fast.spef} {
+  write_view $name ""
+}
