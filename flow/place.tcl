@@ -15,6 +15,7 @@ set_dont_use $place_dont_use
 # routability driven either: the placer's estimate counts the SRAM footprints as overflow, which no inflation
 # of cells can clear, so the trial global route judges congestion instead.
 global_placement -density $place_density
+source flow/place_sram_outputs.tcl
 
 # Scan chains
 # The hops between domains exist only now, so the crossing bounds are searched again for them
