@@ -146,8 +146,10 @@ Memories
 Read path budgets
 ~~~~~~~~~~~~~~~~~
 
-Every read output lands in a register at the macro's pins with no logic in between, so each read
-path is the macro's clock-to-output time and one short wire. The table takes the longest
+Every read output lands in a register beside the macro's pins, behind only its load-enable gate,
+so each read path is the macro's clock-to-output time, one gate and one short wire. The placement
+moves these registers and gates to their pins after global placement, because the placer would
+otherwise pull them towards their loads, up to a millimetre away. The table takes the longest
 clock-to-output time of the kit's slow Liberty view (1.08 V, 125 C), adds the 5% late derate, and
 compares it with the period less the setup uncertainty (3% of the period) and about 0.1 ns of
 register setup.
@@ -414,8 +416,8 @@ Channels between macros are at least 40 um.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal straps and
 TopMetal1 vertical straps, with the block's supply pins on TopMetal1; Metal5 straps cross each
-SRAM's Metal4 supply pins. TopMetal2 belongs to the chip. Clock trunks run on Metal4 and Metal5
-with double width and double spacing. The longest trees are ``link_clk`` (west edge to east edge)
+SRAM's Metal4 supply pins. TopMetal2 belongs to the chip. Clocks route on Metal4 and Metal5, and the trunk nets between
+tree buffers that span 200 um or more take double width and double spacing. The longest trees are ``link_clk`` (west edge to east edge)
 and ``port_clk`` (south pin to north gap, around the register files); the targets are insertion
 delay under 2.7 ns for ``core_clk`` and ``link_clk`` and 3.5 ns for ``port_clk``, and skew under
 0.6 ns in each domain, registers and SRAM clock pins together, at the slow corner.

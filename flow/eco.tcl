@@ -80,8 +80,7 @@ global_route -end_incremental -allow_congestion
 
 # Detailed route and antennas
 utl::teeStringBegin
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -bottom_routing_layer $routing_layer_bottom \
-  -top_routing_layer $signal_layer_top -verbose 1
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
 set log [utl::teeStringEnd]
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
 if {![llength $counts]} {

@@ -1,4 +1,4 @@
-# Routing: SRAM antenna diodes, global route, antenna repair and detailed route
+# Global route: SRAM antenna diodes, global route and antenna repair
 
 set build $::env(FLOW_BUILD)
 set sdc $::env(FLOW_SDC)
@@ -54,41 +54,5 @@ report_tns
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_connect
 check_antennas
-
-# Detailed route
-# Returns the router's last count of violations
-proc route_in_detail {} {
-  global build routing_layer_bottom signal_layer_top
-  utl::teeStringBegin
-  detailed_route -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer $routing_layer_bottom \
-    -top_routing_layer $signal_layer_top -verbose 1
-  set log [utl::teeStringEnd]
-  set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
-  if {![llength $counts]} {
-    error "detailed route: no violation count in the router's output"
-  }
-  return [lindex $counts end]
-}
-set violations [route_in_detail]
-puts "router violations: $violations"
-
-# Antennas after routing
-# Diodes that the global router's estimate missed get one more round, which reroutes only what they touch
-set antenna_nets [check_antennas]
-puts "antenna violations after detailed route: $antenna_nets nets"
-if {$antenna_nets > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  global_connect
-  set violations [route_in_detail]
-  puts "router violations after the antenna round: $violations"
-}
-check_antennas -report_file $build/reports/5_route_antenna.rpt
-
-# A database that the router could not clear is kept under another name, so that make never takes it
-# for a finished stage
-if {$violations > 0} {
-  write_db $build/5_route_failed.odb
-  error "detailed route did not converge: $violations violations, see $build/reports/5_route_drc.rpt"
-}
 report_design_area
-write_db $build/5_route.odb
+write_db $build/5_1_global.odb
