@@ -27,8 +27,10 @@ source [file join $constraints_dir tsu_tile_scan.sdc]
 
 # Resets in shift
 # The reset pins reach every register of their domain when test_mode bypasses the synchronizers, and the
-# removal check there needs hold repair like the chains. The setup side stays under the functional bound above.
-set_input_delay {*}$tester_reference -max 0.0 [get_ports {*_rst_n}]
+# removal check there needs hold repair like the chains. The early arrival counts from the tester's
+# reference, as in shift. The late one counts from the port with no clock latency, because the pins are
+# unclocked in func and only the functional bound above applies to them.
+set_input_delay -clock scan_clk -max 0.0 [get_ports {*_rst_n}]
 set_input_delay {*}$tester_reference -min 0.0 [get_ports {*_rst_n}]
 
 # test_mode is static in either mode, so one core period to every pin it reaches is ample

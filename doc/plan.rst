@@ -400,7 +400,7 @@ Metal5 straps and its pins against Metal2's direction.
      - north
    * - ``u_regfile_0``, ``u_regfile_1``
      - MX over R0, back to back
-     - middle of the core band
+     - west end of the core band
      - north and south
    * - ``u_tx_buffer``
      - R0
@@ -408,16 +408,20 @@ Metal5 straps and its pins against Metal2's direction.
      - south, into ``link_tx`` and the transmit side of ``chan_switch``
 
 The core band between the memory rows holds the scheduler and the pipeline, with the
-register-file pair at its centre. The north gap holds the 96 ``pio_`` pins with ``port_block`` and
+register-file pair at its west end. No vertical layer crosses a macro, so the pair and the
+transmit buffer at the east end leave one open stretch of about 1,270 um for the pipeline's
+north-south nets. With the pair in the middle, those nets took detours of up to 2 mm. The north gap holds the 96 ``pio_`` pins with ``port_block`` and
 the timers below them. The south gap holds the clock, reset, ``cfg_`` and ``scan_`` pins with
 ``cfg_port``. The ``lrx_`` pins lie on the west edge below the receive buffer, with ``link_rx``
 beside them, and the ``ltx_`` pins on the east edge beside the transmit buffer, with ``link_tx``.
 Channels between macros are at least 40 um.
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal straps and
-TopMetal1 vertical straps, with the block's supply pins on TopMetal1; Metal5 straps cross each
-SRAM's Metal4 supply pins. TopMetal2 belongs to the chip. Clocks route on Metal4 and Metal5, and the trunk nets between
-tree buffers that span 200 um or more take double width and double spacing. The longest trees are ``link_clk`` (west edge to east edge)
-and ``port_clk`` (south pin to north gap, around the register files); the targets are insertion
-delay under 2.7 ns for ``core_clk`` and ``link_clk`` and 3.5 ns for ``port_clk``, and skew under
-0.6 ns in each domain, registers and SRAM clock pins together, at the slow corner.
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps, with the block's supply pins on TopMetal1; Metal5 straps cross each SRAM's Metal4
+supply pins. TopMetal2 belongs to the chip. Clocks route on Metal4 and Metal5, and the trunk nets
+between tree buffers that span 400 um or more take double spacing. Double width is left off, because
+the router left such nets open. The longest
+trees are ``link_clk`` (west edge to east edge) and ``port_clk`` (south pin to north gap); the
+targets are insertion delay under 2.7 ns for ``core_clk`` and ``link_clk`` and 3.5 ns for
+``port_clk``, and skew under 0.6 ns in each domain, registers and SRAM clock pins together, at the
+slow corner.

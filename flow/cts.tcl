@@ -106,21 +106,20 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Trunk rule
-# Twice the default width and spacing on the long nets between tree buffers. With the rule on every net
-# above the leaves, global routing did not converge, so leaf nets and short trunk nets keep the default
-# rule and their many short connections stay on the lower layers.
+# Twice the default spacing on the long nets between tree buffers. With the rule on every net above the
+# leaves, global routing did not converge, so leaf nets and short trunk nets keep the default rule. Twice
+# the width as well left 70 of 162 trunk nets open after detailed routing, with minimum-area errors on
+# Metal4 and Metal5 on such nets, so the width stays the default.
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set widths {}
 set spacings {}
 foreach layer_name {Metal4 Metal5} {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
   lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+create_ndr -name clock_trunk -spacing $spacings
 set trunk_nets 0
-set trunk_min_span 200.0
+set trunk_min_span 400.0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set leaf 0

@@ -23,6 +23,7 @@ puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# The timer gives slack in seconds
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 
@@ -54,11 +55,19 @@ foreach net [$block getNets] {
 }
 
 # Repair
+# An ECO mends the last violations only. A setup miss beyond the bound comes from the floorplan or the
+# routing, and buffering it on routed wires would take hours for little, so such a miss is left for the
+# stages before and only hold is repaired.
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
+if {$setup_before * 1e9 >= -$eco_setup_bound} {
+  repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
+} else {
+  puts [format "ECO: setup WNS %.2f ns is beyond the bound of -%.2f ns, so setup is not repaired here" \
+    [expr {$setup_before * 1e9}] $eco_setup_bound]
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
 detailed_placement
@@ -79,14 +88,29 @@ puts "ECO: $changed nets new or changed"
 global_route -end_incremental -allow_congestion
 
 # Detailed route and antennas
-utl::teeStringBegin
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
-set log [utl::teeStringEnd]
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
-if {![llength $counts]} {
-  error "ECO detailed route: no violation count in the router's output"
+# The rerouted nets can break the antenna rule again, so they get one more round of diodes, as in
+# the detailed route stage. The first run without it left 8 nets over the rule.
+proc route_eco {} {
+  global build
+  utl::teeStringBegin
+  detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
+  set log [utl::teeStringEnd]
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+  if {![llength $counts]} {
+    error "ECO detailed route: no violation count in the router's output"
+  }
+  return [lindex $counts end]
 }
-set violations [lindex $counts end]
+set violations [route_eco]
+set antenna_nets [check_antennas]
+if {![string is integer -strict $antenna_nets]} {
+  error "check_antennas gave no count of violating nets"
+}
+if {$antenna_nets > 0} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  set violations [route_eco]
+}
 set antenna_nets [check_antennas -report_file $build/reports/5_eco_antenna.rpt]
 puts "ECO: router violations $violations, antenna violations on $antenna_nets nets"
 if {$violations > 0} {

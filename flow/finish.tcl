@@ -19,6 +19,9 @@ write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp} \
   $build/6_final.v
 
+# Layout picture, supply straps hidden
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/6_final.png
+
 # GDS
 # KLayout reads the LEFs named in the technology file relative to the DEF's folder, and drops the signal vias
 # with only a warning when they are not found there

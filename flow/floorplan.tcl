@@ -120,11 +120,15 @@ place_sram $route_table $core_x0 $core_y0 MX
 place_sram $lmem(2) $north_x0 $core_y0 MX
 place_sram $lmem(3) $north_x1 $core_y0 MX
 
-# Core band: register files back to back in the middle, transmit buffer on the east edge
+# Core band: register files back to back at the west end, transmit buffer on the east edge
+# In the middle of the band the pair was a 314 um wall that no vertical layer crosses, and the
+# pipeline's nets between the north and south halves of the band took detours of up to 2 mm at global
+# route. Against the west edge it cut link_rx off from its route table instead. So the pair stands
+# east of the route table, and link_rx keeps a corridor along the west edge.
 set band_y0 [expr {$core_y0 + max([height_of $lmem(2)], [height_of $route_table])}]
 set band_y1 [expr {$core_y1 - max([height_of $rx_buffer], [height_of $lmem(0)])}]
 set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
-set regfile_x [expr {($core_x0 + $core_x1 - [width_of $regfile(0)]) / 2.0}]
+set regfile_x [expr {$core_x0 + [width_of $route_table] + $macro_channel}]
 place_sram $regfile(0) $regfile_x [expr {$band_middle + $macro_channel / 2.0}] MX
 place_sram $regfile(1) $regfile_x [expr {$band_middle - $macro_channel / 2.0 - [height_of $regfile(1)]}] R0
 place_sram $tx_buffer [expr {$core_x1 - [width_of $tx_buffer]}] [expr {$band_middle - [height_of $tx_buffer] / 2.0}] R0

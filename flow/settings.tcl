@@ -34,3 +34,4 @@ set place_max_utilization 70
 # Clock tree and repair
 set hold_margin 0.05
 set eco_hold_margin 0.02
+set eco_setup_bound 1.0

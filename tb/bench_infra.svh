@@ -255,7 +255,7 @@
 
   // Scan outputs stay low in functional mode
   always @(negedge core_clk)
-    if (core_cycle > 4 && scan_out !== 8'h00)
+    if (core_cycle > 4 && scan_en === 1'b0 && scan_out !== 8'h00)
       fail($sformatf("scan_out is %02h with scan_en low", scan_out));
 
   // Threads and programs
