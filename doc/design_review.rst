@@ -2,19 +2,22 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan,
-and who worked concrete cases through it. A second reading of the plan later added the cases
-SR-1 to SR-6. Each row gives the failing case, its severity, the fix that the specification now
-carries, and the test or run that covers it. Bench runs are named by their ``+test=`` argument; every run named here passes at commit b7f7427.
+and who worked concrete cases through it. A second reading of the plan later added the cases SR-1 to
+SR-6. Each row gives the failing case, its severity, the fix that the specification now carries, and
+the test or run that covers it. Bench runs are named by their ``+test=`` argument. The results are
+those of the sign-off run in runs/signoff_first_pass.rst, which ran every bench run on the RTL and
+on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 7 26 19 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - Thread 0 sends on channel end 2 to channel end 5 of this node; the packet leaves east on a
        daisy chain and never comes back.
@@ -22,6 +25,7 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - ``chan_switch`` compares the destination node with ``NODE`` and delivers a match from the
        transmit slot through the core port; it never reaches the link.
      - ``chanends``: data and event packets between channel ends of this node, against the model
+     - pass on the RTL and both netlists
    * - DR-2
      - A data packet to channel end 5, then an event packet to channel end 3; a thread waits on 3
        before reading 5, and in-order unpacking never reaches the event.
@@ -29,6 +33,7 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - Per-channel-end queues of received slots, served whenever the token FIFO has room, at
        most two slots each.
      - ``chanends``: the data-then-event case, and channel end 7 never read while the others keep receiving
+     - pass on the RTL and both netlists
    * - DR-3
      - Two threads store to one port in consecutive cycles while the first word is still
        crossing; a read of an empty token FIFO; a send with no free slot.
@@ -36,6 +41,7 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - The target answers not ready; the instruction is cancelled, the PC kept, and the thread
        replays it when the resource is ready.
      - ``ports_cfg``: four threads write one port back to back; ``chanends``: a read of an empty channel end, and sends with every transmit slot taken
+     - pass on the RTL and both netlists
    * - DR-4
      - Thread 7 woken by timer 7 while seven threads run issues up to six cycles late and
        fetches its PC, not its vector; seven threads looping on loads to thread 0's vector bank
@@ -44,11 +50,13 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - A woken thread takes precedence and fetches its vector; simultaneous wakes go lowest
        first; masked threads set a sticky skip bit and are served first.
      - ``events``: seven threads load from the bank of thread 0's vector while it wakes, wake timing at many phases, and simultaneous wakes
+     - pass on the RTL and both netlists
    * - DR-5
      - The route table is loaded about 51 us after link reset while upstream nodes already send.
      - medium
      - Link-enable bit; until it is set ``lrx_stop`` is high and nothing is sent east.
      - ``link_route``: traffic offered before the link is enabled
+     - pass on the RTL and both netlists
    * - DR-6
      - A link reset alone sets a descriptor FIFO's read pointer to 0 while its write pointer is
        13, so stale slots are sent again; a cfg reset in the middle of a toggle handshake makes a
@@ -58,12 +66,14 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
        aborted; a four-phase level handshake with idle reset values; an access to a domain in
        reset completes with ``cfg_error``.
      - ``reset_core``, ``reset_link``, ``reset_port``, ``reset_cfg``: each reset alone in mid-traffic and an access right after it; the packet-buffer model
+     - pass on the RTL and the synthesized netlist; on the final netlist reset_port failed the bench's own scan_out check, since corrected
    * - DR-7
      - The pass-through FIFO was sized without the latency from the west pin to the FIFO, so a
        safe stop threshold gave 592 to 853 bytes per 1000 cycles.
      - high
      - FIFO of at least 64 + R + L bytes, with the threshold from that size.
      - ``link_route``: back-to-back pass-through with ``ltx_stop`` held high and no byte lost; ``workload`` at full rate; the east-output model
+     - pass on the RTL and both netlists
    * - DR-8
      - The upstream node resets at byte 20 of a pass-through packet and sends an event packet;
        an uncorrectable payload byte is re-encoded as a clean codeword; an uncorrectable header
@@ -73,6 +83,7 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
        the rest is padded with poison; an uncorrectable header drops the packet; bytes before a
        start are discarded.
      - ``link_errors``: bytes before the first start, packets cut short, poisoned payload bytes, uncorrectable header bytes
+     - pass on the RTL and both netlists
    * - DR-9
      - ``lrx_stop`` held high through a core reset, or by one unread channel end, halts every
        packet for downstream nodes.
@@ -80,12 +91,14 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - ``lrx_stop`` follows the pass-through FIFO alone; local packets with no slot, over the cap
        or during a core reset are dropped at the header and counted.
      - ``reset_core``: pass-through at full rate through core resets; ``chanends``: the unread channel end
+     - pass on the RTL and both netlists
    * - DR-10
      - SRAMs turned by 90 degrees lay their Metal4 supply stripes parallel to the Metal5 straps,
        which then never cross them.
      - high
      - Every SRAM R0 or MX; the floorplan was redrawn.
      - CI floorplan check (orientations R0 or MX); sign-off macros and grid checks, not yet run on a routed design
+     - pass: macros and grid checks on the routed database
    * - DR-11
      - With all link traffic local, one 32-bit read per thread issue drains 0.575 bytes per link
        cycle, so the receive figure falls to about 575.
@@ -93,12 +106,14 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - The figure's traffic mix is stated (half pass-through, half local to four channel ends read
        by four threads); unpacking does not block between channel ends.
      - ``workload``: the receive figure
+     - pass on the RTL and both netlists
    * - DR-12
      - A scan chain that starts in the cfg domain puts its port register 1.3 to 1.7 ns before the
        mean ``scan_clk`` arrival, outside sign-off's 1.2 ns window.
      - medium
      - Every chain starts and ends on core or link registers.
      - CI floorplan check (chain ends on core or link registers); sign-off clocks check in shift, not yet run on a built tree
+     - pass: CI floorplan check, and the clocks check's port-register item in shift
    * - DR-13
      - A priority-200 event descriptor queued behind 31 data descriptors waits about 1,984 link
        cycles, because the link sees only the head of an in-order FIFO.
@@ -106,6 +121,7 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - Every closed local descriptor is kept in a table on the link side, and the east output
        takes the highest priority there.
      - ``link_priority``: low-priority data packets, then a priority-200 event packet
+     - pass on the RTL and both netlists
    * - SR-1
      - The upstream node sends 20 bytes of a 64-byte pass-through packet and stops; the east
        output waits for byte 21 for ever.
@@ -113,6 +129,7 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - A packet's bytes come in consecutive cycles; a cycle without ``valid`` inside a packet
        closes it, and the rest is padded with poison.
      - ``link_errors``: valid falls after 20 bytes of a 64-byte pass-through packet
+     - pass on the RTL and both netlists
    * - SR-2
      - A priority-7 pass-through packet waits behind a priority-1 head while local priority-5
        packets keep winning; two priority-1 local descriptors in the crossing FIFO block a later
@@ -121,6 +138,7 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - The pass-through FIFO competes with the highest priority in it; local descriptors are
        chosen from a table of all of them on the link side.
      - ``link_priority``: a priority-1 head with priority 7 behind it against a local priority-5 stream, and a local priority 7 behind two local priority 1
+     - pass on the RTL and both netlists
    * - SR-3
      - A core reset while a local packet is half written into receive slot 5 frees slot 5, and
        the rest of the packet then lands in it and is delivered over the next one.
@@ -129,12 +147,14 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
        ``link_tx`` pads its local packet with poison without returning the slot; the crossing
        reopens only after both have finished.
      - ``reset_core``: a local packet half received, and one being sent east, when the core is reset for 100 ns
+     - pass on the RTL and both netlists
    * - SR-4
      - The combined reset cleared the other domain's pointers asynchronously while its logic ran.
      - high
      - Each side sees the other side's reset only through a synchronizer, for assertion and
        release; registers that drive SRAM pins are reset synchronously.
      - ``reset_core``: pass-through keeps flowing through core resets at many phases of ``link_clk``; the packet-buffer model
+     - pass on the RTL and both netlists
    * - SR-5
      - A fixed check pattern for poisoned bytes decodes as correct or correctable for 112 of the
        256 data values.
@@ -142,9 +162,11 @@ carries, and the test or run that covers it. Bench runs are named by their ``+te
      - A poisoned byte is encoded normally with check bits 0 and 1 inverted, a double error for
        every data value.
      - ``link_errors``: poisoned bytes for all 256 data values decode as uncorrectable
+     - pass on the RTL and both netlists
    * - SR-6
      - Seven threads storing to bank 0 mask a thread whose vector is in bank 0 for seven cycles
        after its event.
      - high
      - A woken thread's vector fetch wins the bank; the load or store is cancelled and replayed.
      - ``events``: threads 0 to 6 store to bank 0 while thread 7 wakes at its vector there; its first load of ``TIME`` returns ``TIMER_COMPARE + 6``
+     - pass on the RTL and both netlists

@@ -107,9 +107,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Trunk rule
 # Twice the default spacing on the long nets between tree buffers. With the rule on every net above the
-# leaves, global routing did not converge, so leaf nets and short trunk nets keep the default rule. Twice
-# the width as well left 70 of 162 trunk nets open after detailed routing, with minimum-area errors on
-# Metal4 and Metal5 on such nets, so the width stays the default.
+# leaves, global routing did not converge, so leaf nets and short trunk nets keep the default rule. With
+# twice the width as well, 70 clock nets came out of detailed routing open, each one that the checks
+# named a trunk net, and 67 trunk nets had minimum-area errors on Metal4 and Metal5, so the width stays
+# the default.
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set spacings {}

@@ -1,12 +1,14 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Slacks are setup at the slow corner
-after placement, with parasitics estimated from placement, 5% OCV and the specification's
-uncertainty, in the functional mode for each clock and in shift for the worst path. Overflow is
-that of a trial global route of the placed database with the flow's layer adjustments. Hold is
-repaired after the clock tree, and DRC is counted after detailed routing. Neither stage has run
-yet. Each run's record is named in the first column.
+Every run of the flow that decided something, newest last. Slacks are setup at the slow corner,
+with 5% OCV and the specification's uncertainty, in the functional mode for each clock and in
+shift for the worst path, at the stage that the third column names: after placement with
+parasitics estimated from placement, at global route with parasitics estimated from the route, or
+routed with extracted parasitics. Overflow is that of a global route with the flow's layer
+adjustments. Hold is the worst hold slack at either corner, and DRC is counted by sign-off after
+detailed routing. Cell area is the standard cells' area without the SRAMs. Each run's record is
+named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +104,49 @@ yet. Each run's record is named in the first column.
      - not yet
      - 966,101
      - 53.00% at the floorplan, 60% placed
+   * - :doc:`place_6e951f3`
+     - 6e951f3 (side folder)
+     - placement
+     - 0.01 / 0
+     - 0.07 / 0
+     - 8.59 / 0
+     - 18.27 / 0
+     - 16.28
+     - not yet
+     - not measured
+     - not yet
+     - 961,400
+     - 53.00% at the floorplan, 60% placed
+   * - :doc:`route_b0fb57a`
+     - 9b4730a to 9bc1b15 (working folder)
+     - routed, ECO, GDS, sign-off run
+     - -10.32 / -3238.95 (sign-off: -12.56)
+     - -3.90 / -81.71
+     - 8.59 / 0
+     - 18.27 / 0
+     - 14.29
+     - -0.03 (sign-off: -0.024, fast corner)
+     - 0 (41 extra iterations)
+     - 142 (M4.d 52, M5.d 90)
+     - 1,060,214
+     - 53.00% at the floorplan
+   * - :doc:`floorplan_regfile_west`
+     - 9bc1b15 (side folder)
+     - global route
+     - -0.82 (all groups: TNS -26.1)
+     - -0.37
+     - not read
+     - not read
+     - not read
+     - -0.13
+     - 0 (8 extra iterations)
+     - not yet
+     - 1,053,949
+     - 53.00% at the floorplan
 
-The power grid's own record is :doc:`floorplan_power_grid`. The picture ``placed.png`` is the
-layout of run place_86ca249, as ``flow/place.tcl`` saves it (supply straps hidden), scaled down.
+The power grid's own record is :doc:`floorplan_power_grid`, the sign-off run's is
+:doc:`signoff_first_pass` and the RTL freeze's is :doc:`rtl_freeze`. The picture ``routed.png``
+is the final layout of run route_b0fb57a, with supply straps hidden, as ``flow/finish.tcl`` now
+saves it. ``placed.png`` is the placed layout of run place_86ca249.
 
-.. image:: placed.png
+.. image:: routed.png
