@@ -59,6 +59,10 @@ for ``link_rx`` and left the worst estimated paths at -0.82 ns (``u_chan_switch.
 core_clk) and -0.37 ns (``u_link_rx.buffer_wdata``, link_clk), which is in reach of repair after
 extraction.
 
+The CI run of a clean checkout of 9bc1b15 placed the chosen floorplan at, in the placement
+report's func mode at the slow corner: core_clk -0.13 / -0.14 ns (WNS / TNS), link_clk +0.04 ns,
+port_clk +8.59 ns, cfg_clk +18.45 ns, and shift +16.23 ns.
+
 Still open from these runs:
 
 * The link tree's latest arrival rose to 3.065 ns at placement parasitics in the chosen

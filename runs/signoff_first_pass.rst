@@ -60,7 +60,8 @@ Checks
        all in ``u_link_tx``'s pass-through FIFO
    * - drc
      - 3 of 5
-     - M4.d (minimum Metal4 area 0.144 um2) 52 markers, M5.d 90 markers; density was not checked
+     - M4.d (minimum Metal4 area 0.144 um2) 52 markers, M5.d 90 markers; density rules not run,
+       since the configuration does not switch them on while the flow draws no metal fill
    * - goals
      - pass, 4 of 4
      - ipc 1000, receive 1000 and transmit 1000 bytes per 1000 cycles, pass-through 7 cycles
@@ -136,3 +137,12 @@ The core_clk skew runs from the B port of ``u_regfile_1`` (2.114 ns, tapped earl
 path) to a register behind context gate 7 (2.902 ns), whose clock pin also has the worst
 clock-pin slew (1.16 ns at the typical corner). With 70 tree nets open, these figures are not yet
 a measure of the tree.
+
+Hand-off views
+--------------
+
+``make handoff`` then wrote every view from the same final database in 5 minutes and read each one
+back: the abstract has 241 pins with obstructions on Metal1 to Metal5 and TopMetal1, the pin order
+239 signal pins, and the two Liberty models 114 clock-to-output arcs each, the fast ones under 90%
+of the slow. Each of the seven bad views in ``tests/cases`` failed its check. The views carry this
+tile's timing, so they are for trying the hand-off, not for use.

@@ -54,6 +54,7 @@ Closed:
 - The flow from synthesis to GDS in `make`, with an ECO stage on the routed database, and
   `make signoff` and `make handoff`. On the routed tile sign-off's placement, grid, macros, power,
   IR drop, equivalence and structure checks pass.
+- `make handoff` wrote and read back every hand-off view of the routed tile.
 - The own checks on the routed tile: the four-state reset check and the scan shift simulation
   through all eight chains pass, hold cells take 1.11% of the standard-cell area, and utilization
   at the floorplan is 53.00%. Each script fails on its bad input in `tests/cases`.
@@ -66,7 +67,8 @@ Open (each with its figure in `signoff/pending`):
   slew checks fail on them). The trunk rule now doubles spacing only, not yet routed.
 - Clock skew on core_clk and link_clk and core_clk insertion, measured with those nets open.
 - DRC: 52 Metal4 and 90 Metal5 minimum-area markers (M4.d, M5.d), as many as the routing check's
-  errors on the double-width trunk nets; the deck's density rules were not checked.
+  errors on the double-width trunk nets. The deck's density rules are not switched on in
+  `signoff/tsu_tile.toml`, because the flow draws no metal or active fill yet, so density is unchecked.
 - Antenna: 8 nets after the ECO's reroute; the ECO stage now repairs them.
 - Hold misses of 24 ps at the fast corner after the ECO.
 - The sign-off `rtl` check finds 123 registers of link_tx's pass-through FIFO that differ from the
