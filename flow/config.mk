@@ -32,3 +32,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 # Flat netlist, mapped with the area script, which on this kit gives faster logic than the default one
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
+
+# Arrays become flip-flops before the synthesis script widens them, so that they keep their names
+export SYNTH_CANONICALIZE_TCL = $(FLOW_CONFIG_DIR)/synth_memories.tcl
