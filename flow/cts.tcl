@@ -90,6 +90,10 @@ report_tns
 # Setup is repaired first, because hold buffers on a path that later needs setup repair are wasted. The flow
 # SDC leaves test_mode and scan_en free, so the shift paths are repaired in the same pass as functional ones.
 repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
+# Setup repair here strung 31 buffers, each driving only the next, on a side branch of the worst
+# path of the first clean run (u_chan_switch.order_read_pointer to tx_addr, 3.5 ns of the path and
+# -0.70 ns of slack), as it does at placement. They are removed and the path repaired again.
+source flow/buffer_chains.tcl
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
 
