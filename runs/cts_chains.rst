@@ -61,6 +61,7 @@ Worst paths at global route after the change (global-route parasitics, slow corn
 -0.38 ns from ``u_chan_switch.order_read_pointer[3]`` through the channel-end order logic to
 ``g_chanend[1].u_chanend.entry_slot[0][4]``, with launch clock 2.15 ns against capture 1.93 ns and
 nine fanout buffers on the way; link_clk -0.36 ns from ``u_link_rx.in_data[5]`` through the
-SEC-DED decode to ``buffer_wdata[3]``, launch 2.29 ns against capture 2.07 ns. Setup at global
-route read 0.6 ns worse than extracted on earlier runs of this flow, so these are left for the
-routed extraction and the ECO. The fix is not yet in a full run.
+SEC-DED decode to ``buffer_wdata[3]``, launch 2.29 ns against capture 2.07 ns. The sign-off
+command's closing notes (section "ihp-sg13g2, at size") report setup reading about 0.6 ns worse at
+global route than once extracted; that has not been measured on this design, and these paths are
+left for the routed extraction and the ECO. The fix is not yet in a full run.
