@@ -65,3 +65,35 @@ SEC-DED decode to ``buffer_wdata[3]``, launch 2.29 ns against capture 2.07 ns. T
 command's closing notes (section "ihp-sg13g2, at size") report setup reading about 0.6 ns worse at
 global route than once extracted; that has not been measured on this design, and these paths are
 left for the routed extraction and the ECO. The fix is not yet in a full run.
+
+Routed
+------
+
+The same side folder was then routed with ``flow/route_detail.tcl`` (4 threads; 0 violations
+after the antenna round) and extracted with ``flow/route_timing.tcl`` (``FLOW_STAGE=5_route``,
+func). Slow corner, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Without chain removal (clean run of 632bec4)
+     - With chain removal
+   * - core_clk setup WNS / TNS
+     - -1.32 / -28.64 ns
+     - -1.14 / -26.94 ns
+   * - link_clk setup WNS / TNS
+     - -0.95 / -1.57 ns
+     - -1.32 / -2.35 ns
+   * - hold, slow corner (core_clk, link_clk)
+     - +0.02, +0.06 ns
+     - +0.04, +0.11 ns
+
+The chain's path is gone from the routed report, but extraction reads both clocks about 0.8 to
+0.9 ns worse than the global-route estimate. The worst routed core_clk path now runs from
+``u_core_pipe.u_pipe_execute.ma_addr[10]`` to ``u_chan_switch.io_rdata[3]``, with 2.77 ns in one
+``sg13g2_nand4_1`` (``_66084_``) and 1.55 ns in another (``_66127_``), each driving one load
+across a long net (the half-perimeter of the pins is 775 um and 472 um, with no buffer); the
+link_clk path is the pass-through FIFO read of ``u_link_tx`` (``pass_head``). Timing repair
+sees these nets only through placement or global-route estimates, which is the next thing to mend.
+
