@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and who worked concrete cases through it. A second reading of the plan later added the cases SR-1 to
 SR-6. Each row gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Bench runs are named by their ``+test=`` argument. The results are
-those of the sign-off run in runs/signoff_first_pass.rst, which ran every bench run on the RTL and
-on the synthesized and final netlists.
+those of the clean-checkout sign-off run in runs/signoff_632bec4.rst, which ran every bench run on
+the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ on the synthesized and final netlists.
        aborted; a four-phase level handshake with idle reset values; an access to a domain in
        reset completes with ``cfg_error``.
      - ``reset_core``, ``reset_link``, ``reset_port``, ``reset_cfg``: each reset alone in mid-traffic and an access right after it; the packet-buffer model
-     - pass on the RTL and the synthesized netlist; on the final netlist reset_port failed the bench's own scan_out check, since corrected
+     - pass on the RTL and both netlists
    * - DR-7
      - The pass-through FIFO was sized without the latency from the west pin to the FIFO, so a
        safe stop threshold gave 592 to 853 bytes per 1000 cycles.
@@ -112,8 +112,11 @@ on the synthesized and final netlists.
        mean ``scan_clk`` arrival, outside sign-off's 1.2 ns window.
      - medium
      - Every chain starts and ends on core or link registers.
-     - CI floorplan check (chain ends on core or link registers); sign-off clocks check in shift, not yet run on a built tree
-     - pass: CI floorplan check, and the clocks check's port-register item in shift
+     - CI floorplan check (chain ends on core or link registers); sign-off clocks check in shift
+     - CI floorplan check passes. The clocks check's port-register item in shift fails at the
+       slow corner: 1.263 ns against 1.2, 60 of 2,684 port registers, on cfg_clk registers that
+       drive the register port's outputs (``u_cfg_port.cfg_rdata[5]`` at 1.094 ns against a mean
+       of 2.357), not on chain ends; a row of ``signoff/pending``
    * - DR-13
      - A priority-200 event descriptor queued behind 31 data descriptors waits about 1,984 link
        cycles, because the link sees only the head of an in-order FIFO.

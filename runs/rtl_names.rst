@@ -53,3 +53,8 @@ check yet.
 The clean-checkout ``make signoff`` run that was started before the fix synthesizes without the
 hook, so its rtl check is expected to fail as before; the pending row stays until a final netlist
 from the new synthesis passes the check.
+
+The CI dry run of commit 5058999 (``.ci/run`` with an empty HOME on a clean clone, which
+synthesizes with the hook) passed all four steps in 25.7 minutes and placed the tile at
+core_clk -0.21 ns (TNS -0.22 ns) and link_clk +0.04 ns, against -0.13 / -0.14 ns and +0.04 ns
+for the placement of commit 9bc1b15 without the hook.

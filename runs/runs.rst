@@ -143,10 +143,38 @@ named in the first column.
      - not yet
      - 1,053,949
      - 53.00% at the floorplan
+   * - :doc:`signoff_632bec4`
+     - 632bec4 (clean checkout, ``make signoff``)
+     - routed, ECO, GDS, sign-off run
+     - -1.32 / -28.69 (sign-off: -1.86)
+     - -1.18 / -1.80 (sign-off: -2.20)
+     - 8.56 / 0
+     - 18.45 / 0
+     - 15.28 (sign-off: 15.11)
+     - +0.02 (sign-off: +0.001, fast corner)
+     - 0 (7 extra iterations)
+     - 0
+     - 1,054,221
+     - 53.00% at the floorplan
+   * - :doc:`cts_chains`
+     - 632bec4 placement, tree stage of dff84a0 (side folder)
+     - routed, not finished
+     - -1.14 / -26.94 (global route: -0.38 / -18.20, all groups)
+     - -1.32 / -2.35
+     - 8.56 / 0
+     - 18.44 / 0
+     - not read
+     - +0.04 (slow corner, routed)
+     - 0 (7 extra iterations)
+     - not run
+     - not read
+     - 53.00% at the floorplan
 
-The power grid's own record is :doc:`floorplan_power_grid`, the sign-off run's is
-:doc:`signoff_first_pass` and the RTL freeze's is :doc:`rtl_freeze`. The picture ``routed.png``
-is the final layout of run route_b0fb57a, with supply straps hidden, as ``flow/finish.tcl`` now
+The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
+:doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
+:doc:`rtl_names` records the register names of the synthesized arrays and
+:doc:`parasitics_correlation` the flow's estimated against extracted wire capacitance. The picture ``routed.png``
+is the final layout of run signoff_632bec4, with supply straps hidden, as ``flow/finish.tcl``
 saves it. ``placed.png`` is the placed layout of run place_86ca249.
 
 .. image:: routed.png

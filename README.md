@@ -10,32 +10,32 @@ the route table, vectors and memory. The tile is laid out flat with nine SRAMs.
 
 ![Routed tile](runs/routed.png)
 
-The design is **not signed off**. This is the first full pass: the tile has been taken through the
-clock trees, routing, an ECO and the final stage to a GDS, and the sign-off command has judged it
-in both modes at every corner. The verdict is SIGNOFF FAIL, with every miss listed in
-`signoff/pending`. That routed tile missed core_clk setup by 12.6 ns, because the pipeline's nets
-went round the register files in the middle of the core band. The floorplan has been changed since
-and has been judged at global route only. The RTL is frozen (runs/rtl_freeze.rst).
+The design is **not signed off**. `make signoff` has run once from a clean checkout of commit
+632bec4 to the GDS and a complete sign-off report (runs/signoff_632bec4.rst): SIGNOFF FAIL, with
+18 checks passed; routing, DRC (density rules not run), LVS and antenna clean; hold met at every
+corner; and every remaining miss listed in `signoff/pending`: setup at the slow corner
+(-2.20 ns), Liberty's slew, capacitance and fanout limits, one port-skew item of scan_clk in
+shift, and the rtl register comparison. The RTL is frozen (runs/rtl_freeze.rst).
 
 ## Targets and measured results
 
-Figures marked "routed" come from the routed tile of runs/route_b0fb57a.rst, judged by the
-sign-off run of runs/signoff_first_pass.rst. That tile was built in a working folder from the
-scripts of commits 9b4730a to 9bc1b15, not by one `make signoff` from a clean checkout.
+Figures marked "routed" come from the clean-checkout run of commit 632bec4
+(runs/signoff_632bec4.rst): its sign-off report and `make final-checks` on its final views.
 
 | Target | Bound | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Instructions per 1000 core cycles, eight threads ready | at least 1000 | 1000 | sign-off `goals`, runs/signoff_first_pass.rst |
+| Instructions per 1000 core cycles, eight threads ready | at least 1000 | 1000 | sign-off `goals`, runs/signoff_632bec4.rst, 632bec4 |
 | Link receive, bytes per 1000 link cycles | at least 1000 | 1000 | the same |
 | Link transmit, bytes per 1000 link cycles | at least 1000 | 1000 | the same |
 | Pass-through latency, link cycles | at most 9 | 7 | the same |
-| Setup, slow corner, func and shift | met | routed: func -12.56 ns (core_clk, 2,097 endpoints), shift met; at global route after the floorplan change -0.84 ns | runs/signoff_first_pass.rst; runs/floorplan_regfile_west.rst, 9bc1b15 |
-| Hold, slow and fast corners, both modes | met | routed: -0.024 ns at the fast corner in func (8 endpoints) and shift (10 endpoints), met at the slow corner | runs/signoff_first_pass.rst |
-| Hold buffers and delay cells | under 8% of cell area | routed: 1.11% (722 cells, 11,790 um2) | `make hold-report`, runs/signoff_first_pass.rst |
-| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | routed, slow: core_clk 0.788, link_clk 0.642, port_clk 0.064, cfg_clk 0.009 ns; 70 trunk nets were open | `make clock-report`, runs/signoff_first_pass.rst |
-| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.902, link_clk 2.387, port_clk 1.437 ns | the same |
-| Static IR drop per rail | under 3% | routed: 0.169% on VDD (2.02 mV), 0.112% on VSS, fed over the TopMetal1 pins | sign-off `ir`, runs/signoff_first_pass.rst |
-| Cells (planned about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,101 standard cells at the flow's synthesis with NUM_CHANENDS = 8, about 42% over the plan | runs/place_9b4730a.rst, 9b4730a |
+| Setup, slow corner, func and shift | met | routed: func -2.200 ns (395 of 17,703 endpoints; link_clk's pass-through FIFO read, core_clk -1.86 ns), shift met (+15.11 ns) | sign-off `slack`, runs/signoff_632bec4.rst, 632bec4 |
+| Hold, slow and fast corners, both modes | met | routed: met, worst +0.001 ns (func, fast corner), +0.028 ns in shift | the same |
+| Hold buffers and delay cells | under 8% of cell area | routed: 1.08% (695 cells, 11,349 um2) | `make hold-report` in `make final-checks`, runs/signoff_632bec4.rst |
+| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | routed, slow: core_clk 0.450, link_clk 0.515, port_clk 0.241, cfg_clk 0.014 ns; fast: at most 0.306 ns | `make clock-report` in `make final-checks`, runs/signoff_632bec4.rst |
+| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.442, link_clk 2.582, port_clk 1.466 ns | the same |
+| Static IR drop per rail | under 3% | routed: 0.154% (1.84 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/signoff_632bec4.rst |
+| Power | reported | routed: 79.62 mW (clock 35.73 mW) | sign-off `power`, the same |
+| Cells (planned about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,099 logic cells at the flow's synthesis with NUM_CHANENDS = 8, about 42% over the plan | sign-off `size`, runs/signoff_632bec4.rst; runs/cell_count.rst |
 
 ## What is closed and what is open
 
@@ -46,37 +46,39 @@ Closed:
 - The Murphi models of the packet-buffer crossings and the east output (`make model`: three models
   and four bad-rule variants, each caught). Their five counterexamples are bench cases.
 - The full RTL at `NUM_CHANENDS` = 8, frozen at the content of commit c95d6ed. Every bench run
-  passes on the RTL and on the synthesized netlist. Coverage is 100% of lines and branches with one
-  unreachable case default excluded, and CI runs it. Mutants: 27 of 30 over all modules and 19 of
-  20 in control logic.
+  passes on the RTL, the synthesized netlist and the final netlist. Coverage is 100% of lines and
+  branches with one unreachable case default excluded, and CI runs it. Mutants: 27 of 30 over all
+  modules and 19 of 20 in control logic.
 - Constraints for `func` and `shift`; sign-off's sdc, constrained, exceptions, corners and
   crossings checks pass on the routed tile.
 - The flow from synthesis to GDS in `make`, with an ECO stage on the routed database, and
-  `make signoff` and `make handoff`. On the routed tile sign-off's placement, grid, macros, power,
-  IR drop, equivalence and structure checks pass.
+  `make signoff` and `make handoff`. One `make signoff` from a clean checkout ran to the end in
+  3 h 24 min to the verdict. On its tile sign-off's placement, grid, macros, power, IR drop,
+  equivalence, structure, routing, DRC (density aside), LVS, antenna, parasitics and gate-level
+  checks pass, and hold is met at every corner.
 - `make handoff` wrote and read back every hand-off view of the routed tile.
-- The own checks on the routed tile: the four-state reset check and the scan shift simulation
-  through all eight chains pass, hold cells take 1.11% of the standard-cell area, and utilization
-  at the floorplan is 53.00%. Each script fails on its bad input in `tests/cases`.
+- The own checks on the routed tile pass: the four-state reset check, the scan shift simulation
+  through all eight chains, hold cells at 1.08% of the standard-cell area, clock skew and insertion
+  in every domain at both corners, and utilization at the floorplan of 53.00%. Each script fails on
+  its bad input in `tests/cases`.
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup on the routed tile, from the register-file placement. The new floorplan reached -0.84 ns
-  (TNS -26 ns) at global route, against -5.09 ns (TNS -967 ns) before, and has not been routed.
-- The double-width clock trunks were routed open on 70 nets (routing, LVS, parasitics and clock
-  slew checks fail on them). The trunk rule now doubles spacing only, not yet routed.
-- Clock skew on core_clk and link_clk and core_clk insertion, measured with those nets open.
-- DRC: 52 Metal4 and 90 Metal5 minimum-area markers (M4.d, M5.d), as many as the routing check's
-  errors on the double-width trunk nets. The deck's density rules are not switched on in
-  `signoff/tsu_tile.toml`, because the flow draws no metal or active fill yet, so density is unchecked.
-- Antenna: 8 nets after the ECO's reroute; the ECO stage now repairs them.
-- Hold misses of 24 ps at the fast corner after the ECO.
-- The sign-off `rtl` check finds 123 registers of link_tx's pass-through FIFO that differ from the
-  RTL and 93 without a partner, cause not yet found.
-- The bench's scan_out check fired during the shift-mode visit of `reset_port` on the final netlist;
-  it now waits for scan_en low and has not been rerun on a final netlist.
-- `make signoff` from a clean checkout has not yet reached the end: the run of commit 0de1357 was
-  stopped at global route (runs/route_b0fb57a.rst).
+- Setup at the slow corner: -2.20 ns on link_tx's pass-through FIFO read and -1.86 ns on
+  core_clk. The clock-tree stage now removes the buffer chains of its setup repair (side run:
+  routed core_clk -1.14 ns against -1.32, runs/cts_chains.rst). The flow's global-route estimate
+  reads long nets low (runs/parasitics_correlation.rst), and sign-off's slow corner takes 12% more
+  capacitance than the flow's extraction; neither is mended yet.
+- Slew, capacitance and fanout over Liberty's limits (112 slew pins at the slow corner, worst an
+  SRAM data input behind a hold delay cell on a 738 um net).
+- Port skew of scan_clk in shift: 1.263 ns against 1.2, from the short cfg_clk tree.
+- The sign-off `rtl` check: its failure came from synthesis naming link_tx's widened arrays by row.
+  Synthesis now keeps the element names and the check passes on the synthesized netlist
+  (runs/rtl_names.rst); no final netlist of that synthesis has been checked.
+- DRC density rules are not switched on in `signoff/tsu_tile.toml`, because the flow draws no metal
+  or active fill yet, so density is unchecked.
+- The chain removal and the synthesis hook (commits after 632bec4) have not yet been through a
+  full run.
 - The cell count is about 42% over the planned 31,000 at the smallest channel-end count
   (runs/cell_count.rst). Four mutants survive (runs/mutants.rst).
 
