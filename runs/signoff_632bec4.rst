@@ -172,7 +172,12 @@ Causes and what followed
   which turned the flow's -1.18 ns on the FIFO path into -2.20 ns. Not yet mended: the repair
   before routing does not see the long nets as they route.
 - Electrical. Hold repair at the SRAM pins put delay cells far from the pins they drive, and the
-  SRAM antenna diodes added later load those nets after electrical repair has run.
+  SRAM antenna diodes added later load those nets after electrical repair has run. The flow can
+  see both before routing: on this run's global-route database, ``report_check_types -violators``
+  with global-route parasitics lists 16 slew violations on ``u_tx_buffer.u_sram`` inputs (worst
+  ``A_DIN[20]`` 2.02 ns against 0.60) and three on ``u_regfile_0``, and already with placement
+  parasitics the fanout of ``wire13678`` (97) and ``load_slew13679`` (65). The flow runs no
+  electrical repair after the tree stage's timing repair, the SRAM diodes and global route.
 - Port skew in shift. In scan shift every domain runs on scan_clk, and the port registers of the
   register port sit on the cfg_clk tree, 0.72 ns deep against 2.31 to 2.44 ns for the others.
 - rtl. Synthesis widened link_tx's arrays into row-wide words named by row and bit; a synthesis
