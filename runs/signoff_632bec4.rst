@@ -175,7 +175,8 @@ Causes and what followed
   SRAM antenna diodes added later load those nets after electrical repair has run. The flow can
   see both before routing: on this run's global-route database, ``report_check_types -violators``
   with global-route parasitics lists 16 slew violations on ``u_tx_buffer.u_sram`` inputs (worst
-  ``A_DIN[20]`` 2.02 ns against 0.60) and three on ``u_regfile_0``, and already with placement
+  ``A_DIN[20]`` 2.02 ns against 0.60), four on ``u_regfile_0`` and one each on ``u_lmem_1`` and
+  ``u_lmem_2``, and already with placement
   parasitics the fanout of ``wire13678`` (97) and ``load_slew13679`` (65). The flow runs no
   electrical repair after the tree stage's timing repair, the SRAM diodes and global route.
 - Port skew in shift. In scan shift every domain runs on scan_clk, and the port registers of the
