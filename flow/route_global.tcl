@@ -50,9 +50,31 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Electrical repair on the routed estimate
+# The tree stage's hold repair and the SRAM diodes load nets after the last electrical repair. On the
+# global-route database of the clean run of 632bec4 the flow's own check listed 22 slew misses at SRAM
+# inputs (worst u_tx_buffer.u_sram/A_DIN[20], 2.02 ns against 0.60) and a fanout of 97, all of which
+# sign-off then failed (runs/signoff_632bec4.rst). Repaired cells are legalized and their nets routed
+# again. The repair runs ahead of the antenna repair: after it, repair_design stopped with EST-0104
+# (inconsistent parasitics state), so the antenna diodes' own load is not repaired here.
+puts "electrical limits at global route, before repair:"
+report_check_types -max_slew -max_capacitance -max_fanout
+repair_design
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+estimate_parasitics -global_routing
+puts "after electrical repair:"
+report_check_types -max_slew -max_capacitance -max_fanout
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Antenna repair
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_connect
 check_antennas
+
 report_design_area
 write_db $build/5_1_global.odb
