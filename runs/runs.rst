@@ -173,7 +173,8 @@ named in the first column.
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
 :doc:`rtl_names` records the register names of the synthesized arrays and
-:doc:`parasitics_correlation` the flow's estimated against extracted wire capacitance. The picture ``routed.png``
+:doc:`parasitics_correlation` the flow's estimated against extracted wire capacitance, and
+:doc:`route_electrical` the electrical repair at global route, judged there in a side folder. The picture ``routed.png``
 is the final layout of run signoff_632bec4, with supply straps hidden, as ``flow/finish.tcl``
 saves it. ``placed.png`` is the placed layout of run place_86ca249.
 

@@ -70,15 +70,17 @@ Open (each with its figure in `signoff/pending`):
   reads long nets low (runs/parasitics_correlation.rst), and sign-off's slow corner takes 12% more
   capacitance than the flow's extraction; neither is mended yet.
 - Slew, capacitance and fanout over Liberty's limits (112 slew pins at the slow corner, worst an
-  SRAM data input behind a hold delay cell on a 738 um net).
+  SRAM data input behind a hold delay cell on a 738 um net). The global-route stage now repairs
+  them on its estimate (runs/route_electrical.rst: 1 slew miss left at global route against 22),
+  not yet routed or judged by sign-off.
 - Port skew of scan_clk in shift: 1.263 ns against 1.2, from the short cfg_clk tree.
 - The sign-off `rtl` check: its failure came from synthesis naming link_tx's widened arrays by row.
   Synthesis now keeps the element names and the check passes on the synthesized netlist
   (runs/rtl_names.rst); no final netlist of that synthesis has been checked.
 - DRC density rules are not switched on in `signoff/tsu_tile.toml`, because the flow draws no metal
   or active fill yet, so density is unchecked.
-- The chain removal and the synthesis hook (commits after 632bec4) have not yet been through a
-  full run.
+- The chain removal, the synthesis hook and the electrical repair at global route (commits after
+  632bec4) have not yet been through a full run.
 - The cell count is about 42% over the planned 31,000 at the smallest channel-end count
   (runs/cell_count.rst). Four mutants survive (runs/mutants.rst).
 
