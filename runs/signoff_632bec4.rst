@@ -177,8 +177,9 @@ Causes and what followed
   with global-route parasitics lists 16 slew violations on ``u_tx_buffer.u_sram`` inputs (worst
   ``A_DIN[20]`` 2.02 ns against 0.60), four on ``u_regfile_0`` and one each on ``u_lmem_1`` and
   ``u_lmem_2``, and already with placement
-  parasitics the fanout of ``wire13678`` (97) and ``load_slew13679`` (65). The flow runs no
-  electrical repair after the tree stage's timing repair, the SRAM diodes and global route.
+  parasitics the fanout of ``wire13678`` (97) and ``load_slew13679`` (65). This run's flow ran no
+  electrical repair after the tree stage's timing repair, the SRAM diodes and global route; the
+  global-route stage now repairs on its estimate (:doc:`route_electrical`).
 - Port skew in shift. In scan shift every domain runs on scan_clk, and the port registers of the
   register port sit on the cfg_clk tree, 0.72 ns deep against 2.31 to 2.44 ns for the others.
 - rtl. Synthesis widened link_tx's arrays into row-wide words named by row and bit; a synthesis
