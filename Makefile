@@ -40,7 +40,7 @@ ci:
 # Each part runs even when another fails, and the run records its figures in runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 FINAL_CHECKS = RESET_XCHECK_NETLIST=$(FLOW_BUILD)/6_final.v SCAN_NETLIST=$(FLOW_BUILD)/6_final.v \
-  HOLD_DB=$(FLOW_BUILD)/6_final.odb CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=$(FLOW_BUILD)/reports/6_final_func.spef
+  HOLD_DB=$(FLOW_BUILD)/6_final.odb CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=$(FLOW_BUILD)/reports/6_final_func_%.spef
 
 signoff: finish
 	status=0; \

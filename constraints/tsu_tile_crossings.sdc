@@ -52,8 +52,14 @@ foreach clock $functional_clocks {
     dict with crossing_ends $clock $source {}
 
     if {[llength $first_stages]} {
-      # Synchronizer input: one destination period leaves the first stage a whole cycle to settle
-      set_max_delay -ignore_clock_latency $period -from [get_clocks $source] -to $first_stages
+      # Synchronizer input: bounded by the shorter of the two periods. One destination period leaves the first
+      # stage a whole cycle to settle, and no more than one source period keeps two successive codes of a
+      # Gray pointer from being in flight together (core_clk into link_clk would otherwise have 10 ns against
+      # a pointer that can move every 8.695 ns). Synthesis merges a pointer's Gray and binary registers where
+      # their bits are equal, so the bound is set on every first stage rather than by name.
+      set source_period [get_property [get_clocks $source] period]
+      set_max_delay -ignore_clock_latency [expr {min($period, $source_period)}] -from [get_clocks $source] \
+        -to $first_stages
       # Synchronizer input: the launching clock is unrelated, so hold has no meaning
       set_false_path -hold -from [get_clocks $source] -to $first_stages
     }

@@ -21,6 +21,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks $functional_clocks]
 
 source [file join $constraints_dir tsu_tile_common.sdc]
+
+# Liberty's fanout limit of 8, which repair_design honours only when the SDC names it
+set_max_fanout 8 [current_design]
 source [file join $constraints_dir tsu_tile_ports.sdc]
 source [file join $constraints_dir tsu_tile_crossings.sdc]
 source [file join $constraints_dir tsu_tile_scan.sdc]

@@ -173,3 +173,11 @@ the RTL and on the synthesized and final netlists.
      - A woken thread's vector fetch wins the bank; the load or store is cancelled and replayed.
      - ``events``: threads 0 to 6 store to bank 0 while thread 7 wakes at its vector there; its first load of ``TIME`` returns ``TIMER_COMPARE + 6``
      - pass on the RTL and both netlists
+   * - SR-7
+     - A Gray pointer from ``core_clk`` into ``link_clk`` is bounded by one ``link_clk`` period
+       (10 ns), longer than one ``core_clk`` period (8.695 ns), so two successive codes can be in
+       flight together and the link side can sample a code that is neither.
+     - medium
+     - Every synchronizer input is bounded by the shorter of the two clocks' periods.
+     - sign-off crossings and slack checks in ``func``
+     - see the closing run's record

@@ -425,3 +425,40 @@ trees are ``link_clk`` (west edge to east edge) and ``port_clk`` (south pin to n
 targets are insertion delay under 2.7 ns for ``core_clk`` and ``link_clk`` and 3.5 ns for
 ``port_clk``, and skew under 0.6 ns in each domain, registers and SRAM clock pins together, at the
 slow corner.
+
+Parasitics and margins
+----------------------
+
+Sign-off extracts the routed block once with the kit's OpenRCX rules and 20-ohm cuts, and times
+the slow corner with that capacitance times 1.12 and the fast corner with 0.88. The flow's routed
+and ECO stages extract the same way and read a scaled copy for each corner, so their slack is
+sign-off's figure less what the router's patches change (the flow extracts in a separate session,
+because extraction drops them).
+
+Before routing, wires are estimated. On the clean run of 632bec4 (runs/parasitics_correlation.rst)
+the extraction read long nets (over 20 fF) 6% above the placement estimate and 14% above the
+global-route estimate, in sum. The estimates therefore take these factors on capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Slow corner
+     - Fast corner
+   * - placement (``set_wire_rc``)
+     - 1.12 x 1.06 = 1.19
+     - 0.88
+   * - global route (``set_layer_rc``)
+     - 1.12 x 1.14 = 1.28
+     - 0.88
+
+Cut resistance is set to sign-off's 20 ohms in the estimates as well. The fast corner keeps the
+plain 0.88, since both estimates match the extraction within 4% in sum, and the fast corner is
+where hold is judged, which a lower load makes harder rather than easier.
+
+What the factors leave is scatter between single nets: the global-route estimate reads the median
+net at 0.65 of its extraction, and one long net in the worst path of that run at half. A path
+crosses ten to twenty nets, so the scatter mostly averages out, and the repairs keep a setup
+margin against the rest: 0.1 ns after the clock tree, where the estimate is from placement, and
+0.05 ns at global route. The ECO repairs on the scaled extraction itself, without margin. Hold
+keeps 0.05 ns through the tree and global route stages and 0.02 ns in the ECO.

@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set min_chain 4
+if {![info exists chain_estimate]} { set chain_estimate -placement }
 
 proc is_buffer {inst} {
   return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
@@ -52,7 +53,7 @@ puts [format "buffer chains of %d or more: %d, %d buffers, longest %d" $min_chai
 # with a list that is known to be non-empty
 if {[llength $chain_names]} {
   remove_buffers {*}$chain_names
-  estimate_parasitics -placement
+  estimate_parasitics $chain_estimate
   repair_design
   puts "after removing the chains:"
   report_worst_slack -max

@@ -18,3 +18,22 @@ foreach library [[ord::get_db] getLibs] {
 }
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Wire estimates by corner
+# Sign-off times the slow corner with the extraction's capacitance times 1.12 and the fast corner with 0.88.
+# On long nets the extraction reads 6% over the placement estimate and 14% over the global-route one, so
+# the slow corner takes both factors. Cuts get sign-off's 20 ohms rather than the platform's 2. The
+# derivation is in the plan's section on parasitics and margins.
+set estimate_scale {slow {wire 1.19 layer 1.28} fast {wire 0.88 layer 0.88}}
+set rc_file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+set rc_lines [split [read $rc_file] "\n"]
+close $rc_file
+foreach {corner scale} $estimate_scale {
+  foreach line $rc_lines {
+    if {[regexp {^set_(wire|layer)_rc (.*) -capacitance (\S+)$} $line -> kind args capacitance]} {
+      set_${kind}_rc {*}$args -capacitance [expr {$capacitance * [dict get $scale $kind]}] -corner $corner
+    } elseif {[regexp {^set_layer_rc -via (Via[1-4]) } $line -> via]} {
+      set_layer_rc -via $via -resistance 20.0E-3 -corner $corner
+    }
+  }
+}

@@ -74,6 +74,35 @@ read_constraints $sdc
 estimate_parasitics -placement
 report_clock_skew
 
+# cfg_clk insertion
+# In shift every domain runs on scan_clk, and the register port's tree, a quarter as deep as the others,
+# put its port registers 1.26 ns before the mean of scan_clk's port registers against sign-off's 1.2 ns.
+# Buffers at the tree's root bring it to the others' mean arrival. cfg_clk's own budgets count from its
+# mean arrival and its crossings ignore latency, so the delay costs the functional mode nothing.
+proc mean_arrival {clocks} {
+  set total 0.0
+  set count 0
+  foreach clock $clocks {
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+set balance_target [mean_arrival {core_clk link_clk port_clk}]
+set cfg_root [[$block findITerm u_cfg_clock_mux.u_cell/X] getNet]
+for {set stage 0} {$stage < 24} {incr stage} {
+  set cfg_arrival [mean_arrival cfg_clk]
+  if {$cfg_arrival >= $balance_target - 0.1} break
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$cfg_root getName] \
+    -buffer_name clkbuf_cfg_balance_$stage -net_name clknet_cfg_balance_$stage
+  estimate_parasitics -placement
+}
+puts [format "cfg_clk balance: %d buffers, mean arrival %.3f ns against %.3f ns for the other domains" \
+  $stage [mean_arrival cfg_clk] $balance_target]
+
 # SRAM clock taps
 source flow/cts_sram_taps.tcl
 estimate_parasitics -placement
@@ -89,7 +118,7 @@ report_tns
 # Timing repair
 # Setup is repaired first, because hold buffers on a path that later needs setup repair are wasted. The flow
 # SDC leaves test_mode and scan_en free, so the shift paths are repaired in the same pass as functional ones.
-repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $place_max_utilization -verbose
 # Setup repair here strung 31 buffers, each driving only the next, on a side branch of the worst
 # path of the first clean run (u_chan_switch.order_read_pointer to tx_addr, 3.5 ns of the path and
 # -0.70 ns of slack), as it does at placement. They are removed and the path repaired again.

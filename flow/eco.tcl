@@ -16,8 +16,8 @@ set_dont_use $place_dont_use
 # Parasitics
 # The routed database is extracted in the timing report's own session, because extraction here would drop
 # the router's patches from the database that this stage writes
-read_spef -corner slow $build/reports/5_route_func.spef
-read_spef -corner fast $build/reports/5_route_func.spef
+read_spef -corner slow $build/reports/5_route_func_slow.spef
+read_spef -corner fast $build/reports/5_route_func_fast.spef
 
 puts "before the ECO:"
 report_worst_slack -max
@@ -27,8 +27,16 @@ report_tns
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 
+# sta::max_fanout_violation_count crashes here once slack has been reported, so the violators are counted
+# from the report
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical_report [sta::redirect_string_end]
+set electrical_before [regexp -all {\(VIOLATED\)} $electrical_report]
+puts "electrical violations before the ECO: $electrical_before"
+
 # Nothing to mend
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0} {
   puts "ECO: no violation, the routed database is kept as it is"
   write_db $build/5_eco.odb
   return
@@ -55,19 +63,13 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# An ECO mends the last violations only. A setup miss beyond the bound comes from the floorplan or the
-# routing, and buffering it on routed wires would take hours for little, so such a miss is left for the
-# stages before and only hold is repaired.
+# Electrical limits first, then setup, then hold, each on the extraction as sign-off scales it by corner
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -allow_congestion
-if {$setup_before * 1e9 >= -$eco_setup_bound} {
-  repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
-} else {
-  puts [format "ECO: setup WNS %.2f ns is beyond the bound of -%.2f ns, so setup is not repaired here" \
-    [expr {$setup_before * 1e9}] $eco_setup_bound]
-}
+repair_design
+repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
 detailed_placement

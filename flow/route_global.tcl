@@ -71,6 +71,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Timing repair on the routed estimate
+# The estimate reads long nets as the extraction will, corner by corner (corners.tcl), so the repair
+# here aims at what sign-off times
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $place_max_utilization -verbose
+set chain_estimate -global_routing
+source flow/buffer_chains.tcl
+repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_utilization -verbose
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+estimate_parasitics -global_routing
+puts "after timing repair:"
+report_check_types -max_slew -max_capacitance -max_fanout
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Antenna repair
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_connect

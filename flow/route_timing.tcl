@@ -6,6 +6,7 @@ set mode $::env(FLOW_MODE)
 set constraints_dir [file dirname $::env(FLOW_SDC)]
 source flow/settings.tcl
 source flow/constraints.tcl
+source flow/extract.tcl
 
 read_db $build/$stage.odb
 source flow/corners.tcl
@@ -25,13 +26,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set spef $build/reports/${stage}_$mode.spef
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  set parasitics "extracted"
+  extract_corners $build/reports/${stage}_$mode
+  read_spef -corner slow $build/reports/${stage}_${mode}_slow.spef
+  read_spef -corner fast $build/reports/${stage}_${mode}_fast.spef
+  set parasitics "extracted, capacitance times 1.12 at the slow corner and 0.88 at the fast one"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -70,6 +68,12 @@ foreach group [lsort [sta::path_group_names]] {
   }
 }
 close $report
+
+# Worst setup endpoints at the slow corner, for comparison with sign-off's
+sta::redirect_file_begin $build/reports/${stage}_${mode}_worst.rpt
+report_checks -path_delay max -scenes slow -format end -group_path_count 20 -endpoint_path_count 1 \
+  -sort_by_slack
+sta::redirect_file_end
 
 report_checks -path_delay max -scenes slow -group_path_count 2
 report_checks -path_delay min -scenes fast -group_path_count 2

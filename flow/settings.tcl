@@ -32,6 +32,7 @@ set place_setup_margin 0.0
 set place_max_utilization 70
 
 # Clock tree and repair
+set cts_setup_margin 0.1
+set route_setup_margin 0.05
 set hold_margin 0.05
 set eco_hold_margin 0.02
-set eco_setup_bound 1.0

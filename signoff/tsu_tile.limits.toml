@@ -97,3 +97,9 @@ min = 1000
 [[goal]]
 figure = "bench_passthrough_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: die 2719.68 x 1307.88 um (core 2699.52 x 1285.20 um at 53.00%)
+
+[[goal]]
+figure = "die_area_um2"
+max = 3557100
