@@ -521,8 +521,14 @@ module link_tx
     end
   end
 
+  // A close cancels the reads in flight, or a header read just before it would mark a stale word as
+  // fetched for a slot that the core may fill again after the reopen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        read_tag[i] <= READ_NONE;
+      end
+    end else if (crossing_close) begin
       for (int i = 0; i < 3; i++) begin
         read_tag[i] <= READ_NONE;
       end

@@ -86,3 +86,99 @@ reached from the pins or is not yet reached:
    * - 103
      - The extra close cycles happen only while the link side is already closed, and a second
        close changes nothing that the first did not.
+
+Third draw, on the four survivors
+---------------------------------
+
+Three tests were added for the survivors, each judged against the specification at the pins.
+
+* ``reset_cfg``: after a core reset, one local packet arrives 4 to 40 link cycles after the release
+  until one is delivered, and the delays around that one are repeated at nine phases of the reset.
+  Each packet must be delivered whole or dropped and counted in ``LINK_DROPS``. Then 48 local
+  packets are cut after their four header bytes, back to back, and followed by a whole packet. At
+  most a few of the 32 receive slots are taken, so ``LINK_DROPS`` must not move.
+* ``reset_port``: the release latency of each domain, from the rising reset pin to the first
+  transfer the domain takes. For the core and the link the specification (Interface of tsu_tile,
+  section Clocks, resets and modes) only requires that an access raised in the first cycle after
+  the release is served normally, and that is what is asserted. It states no number for the port
+  domain or the register port, so their latencies are printed and not checked.
+* ``reset_port``: 24 core resets at 5 ns steps after the east output starts a local packet, while
+  a second local packet waits, and then two new packets in the same slots with other headers,
+  which must leave east exactly as written.
+
+The mutant check ran with ``signoff run signoff/tsu_tile.toml -j 3 --only
+lock,design,bench,mutants,coverage --out build/signoff/h_mutants``. The third test was left out of
+that run, because it fails on the frozen RTL (below) and the mutant check needs every run to pass
+without a mutant::
+
+  PASS  coverage     4 of 4 items passed, 220 s
+  PASS  bench        19 of 19 items passed, 223 s
+  PASS  mutants      2 of 2 items passed, 666 s
+    all:     93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Coverage is 100% of lines (1,760) and of branches (788). Single mutants were also run by building
+the bench against the mutant check's own netlist and selecting one with ``+signoff_mutant=N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Second draw
+     - Now
+     - What was seen
+   * - 4
+     - survived
+     - survived
+     - Run, not only read: it passes all twelve runs, including a route write in the first
+       ``cfg_clk`` cycle after a link release and its read-back. The route table's access stays
+       low through a link reset and the cycle after it, so the extra clock edges find an idle
+       memory. No proof was obtained, so it stays a survivor rather than an equivalent.
+   * - 14
+     - survived
+     - caught (``reset_cfg``)
+     - ``LINK_DROPS after local headers cut back to back: got 4, expected 0`` (2 in the full
+       run). The FIFO holds two or three slots under headers four link cycles apart, and the
+       mutant reads three entries at read pointer 0 as empty. The reopen sweep alone does not
+       catch it: the core side writes its first slot before the link side can pop, so the
+       mutant's early pop takes a valid slot and delivers packets that the RTL drops (first
+       delivery at 9 to 11 link cycles against 12 to 13), which the specification allows.
+   * - 17
+     - survived
+     - survived
+     - The mutant is in the port domain's synchronizer. The waiting port write shows on
+       ``pio_out`` 12 ``port_clk`` cycles after the release on the RTL and 10 under the mutant.
+       No number is specified for the port domain. The other latencies printed are 9 to 10
+       ``cfg_clk`` cycles for core and link accesses and 10 for a register-port read held through
+       its own reset, the same under the mutant.
+   * - 103
+     - survived
+     - survived
+     - The new after-grant test passes under the mutant and fails on the RTL. The mutant keeps
+       the link side's close high for as long as it sees the core's request, a few link cycles,
+       which hides the fault described below. No test written from the specification
+       can catch it while the RTL has that fault.
+
+Finding: stale header after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The after-grant test fails on the frozen RTL in ``reset_port``. The bench (``signoff run
+signoff/tsu_tile.toml -j 3 --only lock,design,bench --out build/signoff/h_bench``) now passes 11
+of 12 runs, 18 of 19 items, in 21.8 s of simulation::
+
+  [89286000] check failed: core reset after a grant, trial 2: packet 0 closed after the reopen
+             left with header 14 01 02 03, expected 14 03 04 03
+  BENCH FAIL reset_port: core reset after a grant, trial 2: packet 0 closed after the reopen
+             left with header 14 01 02 03, expected 14 03 04 03 (3 checks failed)
+
+Trials 2 to 4 fail with seed 1 and trials 1 to 4 with seed 2, which are core resets 5 to 20 ns
+after the east output started the priority-7 packet. The packet closed after the reopen leaves
+with the header bytes of the priority-1 packet that sat in the same slot before the reset, so its
+priority and channel end are wrong on ``ltx_data`` (Interface of tsu_tile, sections Channel ends
+and Framing). The cause, read from ``rtl/link_tx.sv``, is the header prefetch. After a grant
+``link_tx`` fetches the header word of its next local packet, and a header read issued one or two
+link cycles before the crossing closes completes after the one-cycle close and sets
+``fetched_valid`` again. After the reopen, the core side puts its first packet in slot 0, which
+matches ``fetched_slot``, and ``link_tx`` sends it with the old header word. The test stays in
+as a listed miss until the RTL is changed. The mutant figures above were taken without it, and
+the mutant and coverage checks cannot run with it until then.

@@ -59,3 +59,20 @@ corner. The cause was the placement of the read-data registers, which the placer
 a millimetre from their macros, not the RTL. With the registers and their load-enable gates moved
 to their macro pins (commit 6e951f3), the placed slow-corner core_clk slack went from -0.22 to
 +0.01 ns, so the RTL stayed as it was.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Checks rerun
+   * - ``link_tx``: a close of the transmit crossing cancels the buffer reads in flight
+     - Failing test: the after-grant case of ``reset_port``, written for mutant 103, sent a local
+       packet after a core reset with the header word of the packet that held its slot before the
+       reset (runs/mutants.rst, the finding in the third draw). A header read issued one or two
+       link cycles before the one-cycle close completed after it and marked the stale word as
+       fetched.
+     - bench 19 of 19 items with the fix (12 of 12 runs); coverage and mutants in runs/mutants.rst

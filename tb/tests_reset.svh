@@ -610,6 +610,8 @@
     end
 
     test_shift_mode_visit();
+    test_release_latency();
+    test_core_reset_after_grant();
   endtask
 
   // Scan shift mode entered and left with every reset held, as a tester
@@ -764,6 +766,7 @@
 
     test_cfg_reset_behind_busy_bank();
     test_core_release_under_stream();
+    test_free_slot_refill();
   endtask
 
   // A register-port reset while a local-memory write waits in the core for
@@ -903,4 +906,330 @@
                   $sformatf("core released under a stream, trial %0d: packets delivered and counted in LINK_DROPS",
                             trial));
     end
+  endtask
+
+  // Core resets at 24 delays after the east output starts a local packet,
+  // so that some reach the transmit crossing while the header of the next
+  // packet is being fetched for the link side. The packets closed after the
+  // reopen reuse the same slots with other headers, and they must leave east
+  // exactly as written.
+  localparam int AFTER_GRANT_PARAMETERS = 'h3E00;
+
+  task automatic test_core_reset_after_grant();
+    rv_program sender = new(0);
+    bit ok;
+
+    io_prologue(sender);
+    sender.li(S2, AFTER_GRANT_PARAMETERS);
+    for (int k = 0; k < 2; k++) begin
+      sender.put(lw(T0, 8 * k, S2));
+      sender.put(sw(T0, chan_dest(0), S11));
+      sender.put(lw(T0, 8 * k + 4, S2));
+      for (int i = 0; i < 3; i++) begin
+        sender.put(sw(T0, chan_data(0), S11));
+        sender.put(addi(T0, T0, 1));
+      end
+      emit_end(sender, 0);
+    end
+    halt(sender);
+
+    halt_all_threads();
+    load_program(sender);
+    link_routes();
+    cfg_write32(REG_NODE, NODE_SELF);
+    cfg_write32(REG_LINK_CONTROL, 1);
+
+    for (int trial = 0; trial < 24; trial++) begin
+      tsu_packet earlier[2];
+      tsu_packet later[2];
+      int base;
+
+      // Low priority first, so the second packet wins and the first is fetched next
+      for (int k = 0; k < 2; k++) begin
+        earlier[k] = new(NODE_FAR, k == 0 ? 1 : 7, 2 + k);
+        later[k] = new(NODE_FAR, k == 0 ? 3 : 2, 4 + k);
+        for (int i = 0; i < 3; i++) begin
+          earlier[k].add_word(32'hE700_0000 + (trial << 8) + (k << 4) + i);
+          later[k].add_word(32'hE780_0000 + (trial << 8) + (k << 4) + i);
+        end
+      end
+
+      for (int k = 0; k < 2; k++) begin
+        cfg_write32(REG_LMEM + 16'((AFTER_GRANT_PARAMETERS >> 2) + 2 * k),
+                    dest_value(NODE_FAR, earlier[k].chanend, earlier[k].prio));
+        cfg_write32(REG_LMEM + 16'((AFTER_GRANT_PARAMETERS >> 2) + 2 * k + 1), earlier[k].words[0]);
+      end
+      sink_stop = 1;
+      cfg_write32(reg_thread_pc(0), 0);
+      cfg_write32(reg_thread_control(0), 1);
+      wait_halted(8'h01, 20, ok);
+      #(1us);
+      base = east_log.size();
+      allow_east_truncation = 1;
+      sink_stop = 0;
+      while (!(ltx_valid === 1'b1 && ltx_start === 1'b1))
+        @(negedge link_clk);
+      #(trial * 5ns);
+      core_rst_n = 0;
+      #(20ns);
+      core_rst_n = 1;
+      core_release_cycle = core_cycle;
+
+      for (int k = 0; k < 2; k++) begin
+        cfg_write32(REG_LMEM + 16'((AFTER_GRANT_PARAMETERS >> 2) + 2 * k),
+                    dest_value(NODE_FAR, later[k].chanend, later[k].prio));
+        cfg_write32(REG_LMEM + 16'((AFTER_GRANT_PARAMETERS >> 2) + 2 * k + 1), later[k].words[0]);
+      end
+      cfg_write32(reg_thread_control(0), 1);
+      wait_halted(8'h01, 20, ok);
+      #(2us);
+      allow_east_truncation = 0;
+
+      for (int k = 0; k < 2; k++) begin
+        int found = find_east(later[k].words[0], base);
+        if (found < 0)
+          fail($sformatf("core reset after a grant, trial %0d: packet %0d closed after the reopen lost", trial, k));
+        else if (!east_matches(east_log[found], later[k]))
+          fail($sformatf("core reset after a grant, trial %0d: packet %0d closed after the reopen left with header %02h %02h %02h %02h, expected %02h %02h %02h %02h",
+                         trial, k, east_log[found].data[0], east_log[found].data[1], east_log[found].data[2],
+                         east_log[found].data[3], later[k].node, later[k].prio, later[k].chanend, later[k].type_byte()));
+        else if (find_east(later[k].words[0], found + 1) >= 0)
+          fail($sformatf("core reset after a grant, trial %0d: packet %0d closed after the reopen left twice", trial, k));
+      end
+    end
+  endtask
+
+  // The receive crossing reopens after a core reset with its free-slot FIFO
+  // empty, until the core side's first slots have crossed. One packet is
+  // received before each reset, so the FIFO entries left from before the
+  // reset are not the slots the core side gives out first. A packet then
+  // arrives some link cycles after the release, and it must be delivered
+  // whole or dropped and counted. A coarse sweep finds the first delay at
+  // which packets are delivered, and the cycles around it are then repeated
+  // at nine phases of the reset against link_clk.
+  localparam int REFILL_RESULT = 'h3C00;
+  localparam int REFILL_POINTER = 'h3BF0;
+
+  task automatic free_slot_trial(input int trial, input int delay, input real phase_ns, output bit delivered);
+    tsu_packet first = new(NODE_SELF, 1, 0);
+    tsu_packet probe = new(NODE_SELF, 1, 0);
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit [31:0] start_pointer;
+    bit [31:0] pointer;
+    bit [31:0] words[$];
+
+    first.add_word(32'hE600_0000 + (trial << 8));
+    first.add_word(32'hE600_0001 + (trial << 8));
+    probe.add_word(32'hE680_0000 + (trial << 8));
+    probe.add_word(32'hE680_0001 + (trial << 8));
+
+    read_word(REFILL_POINTER, start_pointer);
+    void'(send_packet(first));
+    wait_source_idle();
+    #(600ns);
+    read_word(REFILL_POINTER, pointer);
+    if (pointer - start_pointer != 8)
+      fail($sformatf("free-slot refill, trial %0d: channel end 0 read %0d words before the core reset, expected 2",
+                     trial, (pointer - start_pointer) / 4));
+    cfg_read32(REG_LINK_DROPS, drops_before);
+
+    @(posedge link_clk);
+    #(1ns + phase_ns);
+    core_rst_n = 0;
+    #(40ns);
+    core_rst_n = 1;
+    core_release_cycle = core_cycle;
+    repeat (delay) @(negedge link_clk);
+    void'(send_packet(probe));
+    cfg_write32(reg_thread_control(0), 1);
+    wait_source_idle();
+    #(1us);
+
+    cfg_read32(REG_LINK_DROPS, drops_after);
+    read_word(REFILL_POINTER, pointer);
+    words = {};
+    if (pointer >= REFILL_RESULT && pointer <= REFILL_RESULT + 16)
+      read_words(REFILL_RESULT, (pointer - REFILL_RESULT) / 4, words);
+    delivered = words.size() == 2 && words[0] == probe.words[0] && words[1] == probe.words[1];
+    if (delivered)
+      check_equal(drops_after - drops_before, 0,
+                  $sformatf("free-slot refill, trial %0d: LINK_DROPS for a delivered packet", trial));
+    else if (words.size() == 0)
+      check_equal(drops_after - drops_before, 1,
+                  $sformatf("free-slot refill, trial %0d: LINK_DROPS for a packet not delivered", trial));
+    else
+      fail($sformatf("free-slot refill, trial %0d: channel end 0 read %08h from %0d words, not the packet sent",
+                     trial, words.size() > 0 ? words[0] : 0, words.size()));
+  endtask
+
+  task automatic test_free_slot_refill();
+    rv_program reader = new(0);
+    int first_delivered = -1;
+    int trial = 0;
+    bit delivered;
+
+    io_prologue(reader);
+    reader.li(S0, REFILL_RESULT);
+    reader.li(S1, REFILL_POINTER);
+    reader.put(sw(S0, 0, S1));
+    reader.label("again");
+    reader.put(lw(T0, chan_data(0), S11));
+    reader.put(sw(T0, 0, S0));
+    reader.put(addi(S0, S0, 4));
+    reader.put(sw(S0, 0, S1));
+    reader.j_to("again");
+
+    halt_all_threads();
+    load_program(reader);
+    cfg_write32(REG_LMEM + 16'(REFILL_POINTER >> 2), REFILL_RESULT);
+    cfg_write32(REG_LINK_CONTROL, 1);
+    cfg_write32(reg_thread_pc(0), 0);
+    cfg_write32(reg_thread_control(0), 1);
+
+    for (int delay = 4; delay < 40 && first_delivered < 0; delay++) begin
+      free_slot_trial(trial++, delay, 0.0, delivered);
+      if (delivered)
+        first_delivered = delay;
+    end
+    check(first_delivered > 4,
+          $sformatf("free-slot refill: first delivery at %0d link cycles after the release, so the sweep missed the reopen",
+                    first_delivered));
+
+    for (int phase = 1; phase < 10 && first_delivered > 4; phase++)
+      for (int delay = first_delivered - 2; delay <= first_delivered + 1; delay++)
+        free_slot_trial(trial++, delay, phase * 1.1, delivered);
+
+    // Local headers back to back, each cut after its four bytes, then one
+    // whole packet. At most a few of the 32 receive slots are taken at a
+    // time, so no header may be dropped.
+    begin
+      tsu_packet whole = new(NODE_SELF, 1, 0);
+      bit [31:0] drops_before;
+      bit [31:0] drops_after;
+      bit [31:0] start_pointer;
+      bit [31:0] pointer;
+      bit [31:0] words[$];
+
+      whole.add_word(32'hE6F0_0000);
+      whole.add_word(32'hE6F0_0001);
+      cfg_read32(REG_LINK_DROPS, drops_before);
+      read_word(REFILL_POINTER, start_pointer);
+      for (int i = 0; i < 48; i++) begin
+        link_item cut = packet_item(NODE_SELF, 1, 1 + i % 3, 2, 32'hE6E0_0000 + i);
+        cut.truncate(4);
+        send(cut);
+      end
+      void'(send_packet(whole));
+      wait_source_idle();
+      #(1us);
+      cfg_read32(REG_LINK_DROPS, drops_after);
+      check_equal(drops_after - drops_before, 0, "LINK_DROPS after local headers cut back to back");
+      read_word(REFILL_POINTER, pointer);
+      if (pointer - start_pointer != 8)
+        fail($sformatf("whole packet after local headers cut back to back: channel end 0 read %0d words, expected 2",
+                       (pointer - start_pointer) / 4));
+      else begin
+        read_words(start_pointer, 2, words);
+        check(words[0] == whole.words[0] && words[1] == whole.words[1],
+              "whole packet after local headers cut back to back arrived altered");
+      end
+    end
+  endtask
+
+  // One register-port access driven on the pins, with the cfg_clk cycle of its acknowledge
+  task automatic pin_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                            output bit error, output bit [31:0] rdata, output longint ack_cycle);
+    longint begun = cfg_cycle;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = wdata;
+    cfg_req = 1;
+    do
+      @(negedge cfg_clk);
+    while (cfg_ack !== 1'b1 && cfg_cycle - begun < 100);
+    ack_cycle = cfg_cycle;
+    error = cfg_error !== 1'b0 || cfg_ack !== 1'b1;
+    rdata = cfg_rdata;
+    cfg_req = 0;
+    begun = cfg_cycle;
+    do
+      @(negedge cfg_clk);
+    while (cfg_ack !== 1'b0 && cfg_cycle - begun < 100);
+  endtask
+
+  // Release latency of each domain, counted from the rising reset pin to the
+  // first transfer that the domain takes. The core and the link must take a
+  // register-port access raised in the first cfg_clk cycle after their
+  // release. No latency is specified for the port or the register port, so
+  // theirs is only printed.
+  task automatic test_release_latency();
+    rv_program writer = new_program(3);
+    longint released;
+    longint taken;
+    bit error;
+    bit [31:0] value;
+    bit ok;
+
+    // Core: a local-memory write raised in the first cfg_clk cycle after the release
+    core_rst_n = 0;
+    #(100ns);
+    @(negedge cfg_clk);
+    #(CFG_PERIOD / 2 - 0.4);
+    core_rst_n = 1;
+    released = cfg_cycle;
+    pin_access(1, 16'h0F80, 32'h1A7E_0001, error, value, taken);
+    check(!error, "core: register-port write in the first cfg_clk cycle after the release completed with an error");
+    note($sformatf("release latency, core: write raised in cfg_clk cycle 1 after the release, acknowledged in cycle %0d",
+                   taken - released));
+    cfg_expect(16'h0F80, 32'h1A7E_0001, "core: word written in the first cfg_clk cycle after the release");
+
+    // Link: a route-table write raised in the first cfg_clk cycle after the release
+    link_rst_n = 0;
+    #(100ns);
+    @(negedge cfg_clk);
+    #(CFG_PERIOD / 2 - 0.4);
+    link_rst_n = 1;
+    released = cfg_cycle;
+    pin_access(1, REG_ROUTE + 16'h00C3, 32'h0000_5A02, error, value, taken);
+    check(!error, "link: route write in the first cfg_clk cycle after the release completed with an error");
+    note($sformatf("release latency, link: write raised in cfg_clk cycle 1 after the release, acknowledged in cycle %0d",
+                   taken - released));
+    cfg_expect(REG_ROUTE + 16'h00C3, 32'h0000_5A02, "link: route entry written in the first cfg_clk cycle after the release");
+
+    // Register port: a read held on the pins through the reset
+    @(negedge cfg_clk);
+    cfg_rst_n = 0;
+    cfg_write = 0;
+    cfg_addr = 16'h0F80;
+    cfg_req = 1;
+    #(100ns);
+    @(negedge cfg_clk);
+    #(CFG_PERIOD / 2 - 0.4);
+    cfg_rst_n = 1;
+    released = cfg_cycle;
+    pin_access(0, 16'h0F80, 0, error, value, taken);
+    check(!error && value == 32'h1A7E_0001, "register port: read held through its reset not served after the release");
+    note($sformatf("release latency, register port: read held through the reset, acknowledged in cfg_clk cycle %0d",
+                   taken - released));
+
+    // Port: a thread waits on a port write while the port is in reset
+    writer.put(addi(T0, ZERO, 'h5C));
+    writer.put(sw(T0, port_out(3), S10));
+    halt(writer);
+    load_program(writer);
+    port_rst_n = 0;
+    start_thread(3, writer.origin);
+    #(300ns);
+    check_equal(pio_out[31:24], 0, "port: write applied while the port was in reset");
+    @(negedge port_clk);
+    #(PORT_PERIOD / 2 - 0.4);
+    port_rst_n = 1;
+    released = port_cycle;
+    while (pio_out[31:24] !== 8'h5C && port_cycle - released < 100)
+      @(negedge port_clk);
+    check_equal(pio_out[31:24], 'h5C, "port: write waiting on the reset not applied after the release");
+    note($sformatf("release latency, port: waiting write shown on pio_out from port_clk cycle %0d after the release",
+                   port_cycle - released));
+    wait_halted(8'h08, 20, ok);
   endtask
