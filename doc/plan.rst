@@ -250,6 +250,16 @@ hold uncertainty 50 ps. Each domain clock passes a ``clock_mux`` that selects ``
 chains that cross domains need lock-up latches and hold repair. Capture with ``test_mode`` high is
 not a signed-off mode and is not timed.
 
+In ``shift`` every reset pin reaches every register of its domain through the bypassed
+synchronizers, so nearly every register is a port register of ``scan_clk``, and sign-off holds
+them all to within 1.2 ns (3% of the period) of their mean arrival. The ``cfg_clk`` tree serves
+under 500 registers near the south pins and is about 0.7 ns deep, against 2.3 to 2.6 ns for the
+other three. The tree stage therefore adds buffers at the root of ``cfg_clk``, behind its clock
+mux, until the mean arrival of its registers is within 0.1 ns of the other domains' mean. In
+``func`` that delay costs nothing, because the register port's budgets count from its own mean
+arrival and its crossings ignore clock latency. It also brings the chain hops between ``cfg_clk``
+and the other domains closer in shift, which saves hold buffers there.
+
 Clock gates are sg13g2_slgcp_1 behind ``clock_gate``: one per thread context, with ``scan_en`` on
 the test input, and one per SRAM clock pin (thirteen), enabled while the domain is out of reset
 and held off while ``test_mode`` is high, so the memories neither clock nor change in shift.

@@ -2,10 +2,12 @@
 
 set build $::env(FLOW_BUILD)
 set sdc $::env(FLOW_SDC)
+set from $::env(FLOW_ECO_FROM)
+set to $::env(FLOW_ECO_TO)
 source flow/settings.tcl
 source flow/constraints.tcl
 
-read_db $build/5_route.odb
+read_db $build/$from.odb
 source flow/corners.tcl
 set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
@@ -16,8 +18,8 @@ set_dont_use $place_dont_use
 # Parasitics
 # The routed database is extracted in the timing report's own session, because extraction here would drop
 # the router's patches from the database that this stage writes
-read_spef -corner slow $build/reports/5_route_func_slow.spef
-read_spef -corner fast $build/reports/5_route_func_fast.spef
+read_spef -corner slow $build/reports/${from}_func_slow.spef
+read_spef -corner fast $build/reports/${from}_func_fast.spef
 
 puts "before the ECO:"
 report_worst_slack -max
@@ -38,7 +40,7 @@ puts "electrical violations before the ECO: $electrical_before"
 # Nothing to mend
 if {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0} {
   puts "ECO: no violation, the routed database is kept as it is"
-  write_db $build/5_eco.odb
+  write_db $build/$to.odb
   return
 }
 
@@ -93,9 +95,9 @@ global_route -end_incremental -allow_congestion
 # The rerouted nets can break the antenna rule again, so they get one more round of diodes, as in
 # the detailed route stage. The first run without it left 8 nets over the rule.
 proc route_eco {} {
-  global build
+  global build to
   utl::teeStringBegin
-  detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/${to}_drc.rpt -verbose 1
   set log [utl::teeStringEnd]
   set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
   if {![llength $counts]} {
@@ -113,15 +115,15 @@ if {$antenna_nets > 0} {
   global_connect
   set violations [route_eco]
 }
-set antenna_nets [check_antennas -report_file $build/reports/5_eco_antenna.rpt]
+set antenna_nets [check_antennas -report_file $build/reports/${to}_antenna.rpt]
 puts "ECO: router violations $violations, antenna violations on $antenna_nets nets"
 if {$violations > 0} {
-  write_db $build/5_eco_failed.odb
-  error "ECO detailed route did not converge: $violations violations, see $build/reports/5_eco_drc.rpt"
+  write_db $build/${to}_failed.odb
+  error "ECO detailed route did not converge: $violations violations, see $build/reports/${to}_drc.rpt"
 }
 
 puts "after the ECO, with the routed stage's extraction on unchanged nets:"
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
-write_db $build/5_eco.odb
+write_db $build/$to.odb
