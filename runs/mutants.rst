@@ -179,6 +179,20 @@ and Framing). The cause, read from ``rtl/link_tx.sv``, is the header prefetch. A
 ``link_tx`` fetches the header word of its next local packet, and a header read issued one or two
 link cycles before the crossing closes completes after the one-cycle close and sets
 ``fetched_valid`` again. After the reopen, the core side puts its first packet in slot 0, which
-matches ``fetched_slot``, and ``link_tx`` sends it with the old header word. The test stays in
-as a listed miss until the RTL is changed. The mutant figures above were taken without it, and
-the mutant and coverage checks cannot run with it until then.
+matches ``fetched_slot``, and ``link_tx`` sends it with the old header word. The test stayed in as a listed miss until the RTL was changed.
+
+After the fix
+~~~~~~~~~~~~~
+
+Commit ab8fd6d changes ``link_tx`` so that a close of the crossing cancels the buffer reads in
+flight (runs/rtl_freeze.rst). With every new test in, ``signoff run signoff/tsu_tile.toml -j 4
+--only lock,design,bench,coverage,mutants`` on that commit gave::
+
+  PASS  bench        19 of 19 items passed, 136 s
+  PASS  coverage     4 of 4 items passed, 190 s
+  PASS  mutants      2 of 2 items passed, 595 s
+
+Coverage is 100% of lines (1,763) and branches (789). The mutant draw caught 28 of 30 over all
+modules and 19 of 20 in control logic, with one proved equivalent. Survivors 4, 17 and 103 stay
+listed for the reasons in the table above. Mutant 103 now passes the after-grant test as the RTL
+does, since the longer close that it causes and the cancelled reads end in the same state.
