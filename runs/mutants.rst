@@ -194,5 +194,6 @@ flight (runs/rtl_freeze.rst). With every new test in, ``signoff run signoff/tsu_
 
 Coverage is 100% of lines (1,763) and branches (789). The mutant draw caught 28 of 30 over all
 modules and 19 of 20 in control logic, with one proved equivalent. Survivors 4, 17 and 103 stay
-listed for the reasons in the table above. Mutant 103 now passes the after-grant test as the RTL
-does, since the longer close that it causes and the cancelled reads end in the same state.
+listed for the reasons in the table above. The after-grant test passes under mutant 103 as it does
+on the RTL. Read from the RTL, not run: the longer close that the mutant causes and the cancelled
+reads leave ``link_tx`` in the same state.
