@@ -61,8 +61,9 @@ switch $view {
 
   parasitics {
     # SPEF
-    # The kit's extraction rules hold one RC model, so a single extraction serves both corners. A database
-    # without routing gets the placement estimate instead, for trials only.
+    # The kit's extraction rules hold one nominal RC model. We extract once and bracket the corners by the
+    # capacitance unit in each file's header, 1.12 pF for slow and 0.88 pF for fast, which is how sign-off
+    # times them. A database without routing gets the placement estimate instead, for trials only.
     read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     set routed 0
     foreach net [$block getNets] {
@@ -71,17 +72,44 @@ switch $view {
         break
       }
     }
+    set nominal $handoff/logs/tsu_tile_nominal.spef
     if {$routed} {
+      # The flow's database carries cut resistances of a tenth of the kit's (2 ohms on Via1), so the kit's
+      # values go back on before extraction
+      foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      }
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-      write_spef $handoff/tsu_tile_slow.spef
+      write_spef $nominal
     } else {
       source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
       set_routing_layers -signal $routing_layer_bottom-$signal_layer_top -clock Metal4-Metal5
-      estimate_parasitics -placement -spef_file $handoff/tsu_tile_slow.spef
+      estimate_parasitics -placement -spef_file $nominal
       puts "parasitics: $build/6_final.odb has no routing, so the SPEF holds placement estimates"
     }
-    file copy -force $handoff/tsu_tile_slow.spef $handoff/tsu_tile_fast.spef
+
+    # Corner files
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set in [open $nominal]
+      set out [open $handoff/tsu_tile_$corner.spef w]
+      while {[gets $in line] >= 0 && $line ne "*C_UNIT 1 PF"} {
+        puts $out $line
+      }
+      if {[eof $in]} {
+        close $in
+        close $out
+        file delete $handoff/tsu_tile_$corner.spef
+        error "parasitics: no \"*C_UNIT 1 PF\" line in $nominal"
+      }
+      puts $out "*C_UNIT $scale PF"
+      puts $out "// $corner corner: the kit's one nominal RC model, capacitance scaled by $scale as sign-off times it"
+      fcopy $in $out
+      close $in
+      close $out
+      puts "parasitics: $handoff/tsu_tile_$corner.spef at C_UNIT $scale PF"
+    }
+    file delete $nominal
   }
 
   constraints {

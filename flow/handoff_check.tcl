@@ -25,6 +25,95 @@ proc read_text {file} {
   return $text
 }
 
+# Timing of one mode at one corner, in a session of its own
+# The netlist, this corner's libraries and SPEF and the mode's SDC, timed as sign-off times them: on-chip
+# variation with the SDC's derates and propagated clocks, recovery, removal and clock-gating checks on. The
+# worst setup and hold slack must come within 0.01 ns of sign-off's own figures in HANDOFF_SIGNOFF.
+if {[info exists ::env(HANDOFF_CORNER)]} {
+  set corner $::env(HANDOFF_CORNER)
+  set mode $::env(HANDOFF_MODE)
+  set signoff [expr {[info exists ::env(HANDOFF_SIGNOFF)] ? $::env(HANDOFF_SIGNOFF) : ""}]
+  set tolerance 0.01
+  set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+  set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+  # Sign-off figures, from its report or else from its worst paths
+  if {$signoff eq "" || ![file isdirectory $signoff]} {
+    check_stop "timing: no sign-off folder \"$signoff\" (HANDOFF_SIGNOFF), so $mode $corner cannot be compared"
+  }
+  set expected [dict create]
+  foreach side {setup hold} {
+    set report $signoff/report.json
+    set paths $signoff/timing/$mode/$corner_name/$side.rpt
+    if {[file exists $report] &&
+        [regexp "\"${side}_slack_${mode}_${corner_name}_ns\": (\[-+0-9.eE\]+)" [read_text $report] -> slack]} {
+      dict set expected $side [list $slack report.json]
+    } elseif {[file exists $paths]} {
+      set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \(} [read_text $paths]]
+      if {[llength $slacks]} {
+        set worst [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}]]
+        dict set expected $side [list $worst timing/$mode/$corner_name/$side.rpt]
+      }
+    }
+    if {![dict exists $expected $side]} {
+      check_fail "timing: $signoff has no $side slack for $mode at $corner_name, so it was not compared"
+    }
+  }
+
+  # Design
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_liberty $platform_dir/lib/sg13g2_stdcell_$corner_name.lib
+  set netlist [read_text $handoff/tsu_tile.v]
+  foreach sram [lsort -unique [regexp -all -inline {RM_IHPSG13_\w+} $netlist]] {
+    read_lef $sram_dir/lef/$sram.lef
+    read_liberty $sram_dir/lib/${sram}_$sram_suffix.lib
+  }
+  if {[catch {
+    read_verilog $handoff/tsu_tile.v
+    link_design tsu_tile
+  } message]} {
+    check_stop "netlist: tsu_tile.v did not link: $message"
+  }
+  set_thread_count $::env(HANDOFF_THREADS)
+  if {[catch {read_constraints $handoff/tsu_tile_$mode.sdc} message]} {
+    check_stop "timing: $message"
+  }
+  set spef $handoff/tsu_tile_$corner.spef
+  if {![file exists $spef]} { check_stop "timing: missing tsu_tile_$corner.spef" }
+  # The netlist has no antenna diodes, so every diode pin in the SPEF is reported as not found and its pin
+  # capacitance is left out. On the clean run's views that moved the worst hold slack by 0.006 ns at most.
+  read_spef $spef
+  set_operating_conditions -analysis_type on_chip_variation
+  set sta_recovery_removal_checks_enabled 1
+  set sta_gated_clock_checks_enabled 1
+  report_parasitic_annotation
+
+  # Worst slack against sign-off
+  set row [list $mode $corner]
+  foreach {side limit} {setup max hold min} {
+    set slack [worst_slack -$limit]
+    lappend row [format %.3f $slack]
+    if {![dict exists $expected $side]} {
+      lappend row -
+      continue
+    }
+    lassign [dict get $expected $side] reference source
+    lappend row [format %.3f $reference]
+    if {abs($slack - $reference) > $tolerance} {
+      check_fail [format "timing: %s %s %s slack %.3f ns, sign-off's is %.3f ns (%s), more than %.2f ns apart" \
+        $mode $corner $side $slack $reference $source $tolerance]
+    }
+  }
+  puts [format "slack %-6s %-5s %8s %8s %8s %8s  %s" {*}$row [expr {$check_failures ? "FAIL" : "PASS"}]]
+
+  if {$check_failures} {
+    error "hand-off timing $mode $corner: $check_failures failures"
+  }
+  puts "hand-off timing $mode $corner: within $tolerance ns of sign-off"
+  exit 0
+}
+
 foreach view {tsu_tile.gds tsu_tile_slow.spef tsu_tile_fast.spef} {
   if {![file exists $handoff/$view]} { check_fail "missing $view" }
 }

@@ -1,9 +1,21 @@
-# Hold buffers and delay cells as a share of standard-cell area, split by what they feed, run by openroad
+# Hold buffers and delay cells as a share of standard-cell area, split by the hold paths they repair, run by
+# openroad
 
 set database $::env(HOLD_DB)
 set sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : "constraints/tsu_tile_flow.sdc"}]
+# SPEF of each corner, with % standing for slow or fast. Left empty, parasitics are estimated from placement.
+set spef [expr {[info exists ::env(HOLD_SPEF)] ? $::env(HOLD_SPEF) : ""}]
 set share_limit 8.0
-set classes {{domain crossings} {macro pins} {scan chains} other}
+set corners {fast slow}
+
+# Classes in priority order. A hold path takes the first class whose rule it meets: an SRAM pin at either end,
+# a removal or recovery check, a port at either end (by its name), a scan input pin or lockup latch at the end,
+# a synchronizer first stage or two registers of different functional clocks, two registers of one clock.
+# Cells that no timed hold path runs through are counted apart.
+set classes {
+  {macro pins} {reset pins} {link ports} {pio ports} {cfg ports} {scan ports} {other ports} {scan chains}
+  {domain crossings} {same domain} other {no hold path}
+}
 
 proc stop {message} {
   puts "FAIL $message"
@@ -14,23 +26,30 @@ proc stop {message} {
 foreach file [list $database $sdc] {
   if {![file exists $file]} { stop "missing $file" }
 }
+foreach corner $corners {
+  set spef_file [string map [list % $corner] $spef]
+  if {$spef ne "" && ![file exists $spef_file]} { stop "missing $spef_file" }
+}
 
 set_thread_count 2
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Libraries of both corners
+define_corners slow fast
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+read_liberty -corner slow $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend sram_masters [[$inst getMaster] getName] }
 }
 foreach master [lsort -unique $sram_masters] {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner slow $sram_lib_dir/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_lib_dir/${master}_fast_1p32V_m55C.lib
 }
-# The scan clock's period has no common multiple with core_clk's, which every path search reports
-suppress_message STA 1010
-read_sdc $sdc
 
 # Hold repair follows the clock tree, so a database without a tree has nothing to measure yet
 set tree_buffers 0
@@ -38,6 +57,23 @@ foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} { incr tree_buffers }
 }
 if {$tree_buffers == 0} { stop "$database has no clock tree (no clkbuf_* cells), so hold has not been repaired" }
+
+# The scan clock's period has no common multiple with core_clk's, which every path search reports
+suppress_message STA 1010
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# Parasitics
+if {$spef ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner [string map [list % $corner] $spef]
+  }
+  set parasitics $spef
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
 
 # Standard-cell area, fill and decap left out
 set cell_area 0.0
@@ -54,100 +90,143 @@ foreach inst [$block getInsts] {
 }
 if {$cell_area == 0.0} { stop "$database has no standard cells" }
 
-# Register names by functional clock, for crossings
+# Functional clock of each register. Every register also sees scan_clk, which the flow SDC times in shift.
 set clock_of [dict create]
 foreach clock {core_clk link_clk port_clk cfg_clk} {
   foreach register [all_registers -clock [get_clocks $clock]] {
     dict set clock_of [get_full_name $register] $clock
   }
 }
-set registers [dict create]
-foreach register [all_registers] {
-  dict set registers [get_full_name $register] 1
+
+proc port_class {name} {
+  switch -glob $name {
+    lrx_* - ltx_* { return {link ports} }
+    pio_* { return {pio ports} }
+    cfg_* { return {cfg ports} }
+    scan_* { return {scan ports} }
+    default { return {other ports} }
+  }
 }
 
-# Class of one sink pin that a hold cell output feeds. For a register, the launching register is the start of
-# the worst hold path through the hold cell.
-proc sink_class {pin via} {
-  global clock_of
-  if {[get_property $pin is_port]} {
-    return [expr {[string match scan_out* [get_full_name $pin]] ? "scan chains" : "other"}]
+# Class of one hold path, from its start and end pins
+proc path_class {path} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set ends [list $start $end]
+  set cells {}
+  foreach pin $ends {
+    if {[get_property $pin is_port]} {
+      lappend cells ""
+    } else {
+      lappend cells [get_cells -of_objects $pin]
+    }
   }
-  set cell [get_cells -of_objects $pin]
-  set cell_name [get_full_name $cell]
-  set pin_name [get_property $pin lib_pin_name]
-  set master [get_property $cell ref_name]
-  if {[string match RM_IHPSG13_* $master]} { return {macro pins} }
-  if {$pin_name in {SCD SCE} || [string match sg13g2_dll* $master] || [string match scan_lockup_* $cell_name]} {
+  lassign $cells start_cell end_cell
+
+  foreach cell $cells {
+    if {$cell ne "" && [string match RM_IHPSG13_* [get_property $cell ref_name]]} { return {macro pins} }
+  }
+  if {[$path check_role] in {removal recovery}} { return {reset pins} }
+  foreach pin $ends cell $cells {
+    if {$cell eq ""} { return [port_class [get_full_name $pin]] }
+  }
+  set end_name [get_full_name $end_cell]
+  set end_pin [get_property $end lib_pin_name]
+  if {$end_pin in {SCD SCE} || [string match sg13g2_dll* [get_property $end_cell ref_name]] ||
+      [string match scan_lockup_* $end_name] || [string match scan_lockup_* [get_full_name $start_cell]]} {
     return {scan chains}
   }
-  if {[string match *stage1* $cell_name] && $pin_name eq "D"} { return {domain crossings} }
-  if {[dict exists $clock_of $cell_name]} {
-    set paths [find_timing_paths -path_delay min -through $via -to $pin]
-    if {[llength $paths]} {
-      set start [get_full_name [get_cells -quiet -of_objects [get_property [lindex $paths 0] startpoint]]]
-      if {[dict exists $clock_of $start] && [dict get $clock_of $start] ne [dict get $clock_of $cell_name]} {
-        return {domain crossings}
-      }
-    }
+  if {[string match *stage1* $end_name] && $end_pin eq "D"} { return {domain crossings} }
+  set start_name [get_full_name $start_cell]
+  if {[dict exists $::clock_of $start_name] && [dict exists $::clock_of $end_name]} {
+    if {[dict get $::clock_of $start_name] ne [dict get $::clock_of $end_name]} { return {domain crossings} }
+    return {same domain}
   }
   return other
 }
 
-# Sink pins of a cell output, through further hold cells and buffers. A logic gate in between hands over to
-# the timing endpoints that it reaches.
-proc sinks_of {output depth} {
-  set found {}
-  if {$depth > 32} { return $found }
-  set net [get_nets -quiet -of_objects $output]
-  if {![llength $net]} { return $found }
-  foreach port [get_ports -quiet -of_objects $net] {
-    if {[get_property $port direction] eq "output"} { lappend found $port }
-  }
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
+# Last output of a chain of buffers and delay cells, each driving only the next. Every hold path through one
+# cell of the chain runs through all of them, so the search runs once per chain.
+proc chain_end {output} {
+  while {1} {
+    set net [get_nets -quiet -of_objects $output]
+    if {![llength $net] || [llength [get_ports -quiet -of_objects $net]]} break
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} break
+    set cell [get_cells -of_objects $loads]
+    if {![regexp {^sg13g2_(buf_|dlygate)} [get_property $cell ref_name]]} break
     set next [get_pins -quiet -of_objects $cell -filter "direction == output"]
-    if {[regexp {^sg13g2_(buf_|dlygate)} $master] && [llength $next] == 1} {
-      set found [concat $found [sinks_of $next [expr {$depth + 1}]]]
-    } elseif {[string match RM_IHPSG13_* $master] || [dict exists $::registers [get_full_name $cell]] ||
-              [get_property $cell is_clock_gate] || ![llength $next]} {
-      lappend found $pin
-    } else {
-      set found [concat $found [get_fanout -from $next -endpoints_only]]
-    }
+    if {[llength $next] != 1} break
+    set output $next
   }
-  return $found
+  return $output
 }
 
-# Each hold cell's area is shared evenly among the sinks it feeds
-set area_of [dict create]
-set count_of [dict create]
+# Hold paths through each hold cell, the worst one to each endpoint, by corner
+set paths_of [dict create]
+set searched [dict create]
+foreach item $hold_cells {
+  lassign $item inst area
+  set output [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  if {[llength $output] != 1} {
+    dict set paths_of [$inst getName] {fast {} slow {}}
+    continue
+  }
+  set through [chain_end $output]
+  set key [get_full_name $through]
+  if {![dict exists $searched $key]} {
+    foreach corner $corners {
+      set worst [dict create]
+      foreach path [find_timing_paths -path_delay min -through $through -corner $corner -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $end] || $slack < [lindex [dict get $worst $end] 0]} {
+          set clock [get_property $path startpoint_clock]
+          dict set worst $end [list $slack [path_class $path] \
+            [get_full_name [get_property $path startpoint]] [expr {$clock eq "" ? "-" : [get_name $clock]}]]
+        }
+      }
+      dict set searched $key $corner $worst
+    }
+  }
+  dict set paths_of [$inst getName] [dict get $searched $key]
+}
+
+# Area and count by class. A cell shared by several endpoints is divided evenly among them, each endpoint's
+# part going to the class of its worst hold path at the fast corner (the slow corner if the fast one has
+# none). A cell without a hold path goes to "no hold path".
 foreach class $classes {
   dict set area_of $class 0.0
   dict set count_of $class 0.0
+  foreach corner $corners { dict set worst_of $class $corner {} }
 }
 set hold_area 0.0
-set unfed 0
 foreach item $hold_cells {
   lassign $item inst area
   set hold_area [expr {$hold_area + $area}]
-  set output [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-  set sinks {}
-  if {[llength $output] == 1} {
-    set sinks [sinks_of $output 0]
-  }
-  if {![llength $sinks]} {
-    incr unfed
-    dict set area_of other [expr {[dict get $area_of other] + $area}]
-    dict set count_of other [expr {[dict get $count_of other] + 1.0}]
+  set paths [dict get $paths_of [$inst getName]]
+  set ends [dict get $paths fast]
+  if {![dict size $ends]} { set ends [dict get $paths slow] }
+  if {![dict size $ends]} {
+    dict set area_of {no hold path} [expr {[dict get $area_of {no hold path}] + $area}]
+    dict set count_of {no hold path} [expr {[dict get $count_of {no hold path}] + 1.0}]
     continue
   }
-  set portion [expr {1.0 / [llength $sinks]}]
-  foreach sink $sinks {
-    set class [sink_class $sink $output]
+  set portion [expr {1.0 / [dict size $ends]}]
+  dict for {end path} $ends {
+    set class [lindex $path 1]
     dict set area_of $class [expr {[dict get $area_of $class] + $portion * $area}]
     dict set count_of $class [expr {[dict get $count_of $class] + $portion}]
+  }
+  foreach corner $corners {
+    dict for {end path} [dict get $paths $corner] {
+      lassign $path slack class start clock
+      set worst [dict get $worst_of $class $corner]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        dict set worst_of $class $corner [list $slack $start $end $clock]
+      }
+    }
   }
 }
 
@@ -155,13 +234,36 @@ foreach item $hold_cells {
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts "hold cells in $database: [llength $hold_cells] cells, [format %.1f $hold_area] um2 of\
   [format %.1f $cell_area] um2 standard-cell area"
-if {$unfed} { puts "$unfed hold cells feed nothing and are counted as other" }
-puts [format "%-17s %8s %10s %8s" class cells area_um2 share_pct]
+puts "parasitics: $parasitics"
+puts "path searches: [dict size $searched] at each corner"
+puts "Each endpoint's worst hold path through a hold cell takes the first class in the table whose rule it meets."
+puts "A cell on several endpoints is divided evenly among them. Slack is the class's worst hold path (ns)."
+puts [format "%-17s %8s %10s %8s %8s %8s" class cells area_um2 share_pct fast_ns slow_ns]
 foreach class $classes {
-  puts [format "%-17s %8.1f %10.1f %8.2f" $class [dict get $count_of $class] [dict get $area_of $class] \
+  set row [format "%-17s %8.1f %10.1f %8.2f" $class [dict get $count_of $class] [dict get $area_of $class] \
     [expr {100.0 * [dict get $area_of $class] / $cell_area}]]
+  foreach corner $corners {
+    set worst [dict get $worst_of $class $corner]
+    if {[llength $worst]} {
+      append row [format " %8.3f" [lindex $worst 0]]
+    } else {
+      append row [format " %8s" -]
+    }
+  }
+  puts $row
 }
 puts [format "%-17s %8d %10.1f %8.2f" total [llength $hold_cells] $hold_area $share]
+
+puts "worst hold path of each class"
+puts [format "%-17s %-6s %8s %-9s %s" class corner slack_ns clock "startpoint -> endpoint"]
+foreach class $classes {
+  foreach corner $corners {
+    set worst [dict get $worst_of $class $corner]
+    if {![llength $worst]} continue
+    lassign $worst slack start end clock
+    puts [format "%-17s %-6s %8.3f %-9s %s -> %s" $class $corner $slack $clock $start $end]
+  }
+}
 
 if {$share >= $share_limit} {
   puts [format "FAIL hold cells take %.2f%% of standard-cell area, the limit is under %.1f%%" $share $share_limit]

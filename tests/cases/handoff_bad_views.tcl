@@ -1,7 +1,8 @@
 # Bad hand-off views for flow/handoff_check.tcl, made from good ones: pin cfg_ack and the Metal5
 # obstruction gone from the LEF, the slow model passed off as the fast one, VSS a signal pin in the slow
 # model, a fill cell left in the netlist, a pin that matches nothing in the functional SDC and a file sourced
-# from the shift SDC
+# from the shift SDC. In timing/, for the read-back timing: the slow SPEF at the fast corner's capacitance
+# scale, against a sign-off folder with the slow functional setup figure only.
 
 set source $::env(CASE_SOURCE)
 set out $::env(CASE_OUT)
@@ -41,3 +42,31 @@ write_view tsu_tile_pins.csv [read_view tsu_tile_pins.csv]
 foreach name {tsu_tile.gds tsu_tile_slow.spef tsu_tile_fast.spef} {
   write_view $name ""
 }
+
+# Timing read-back
+set timing $out/timing
+file mkdir $timing/signoff
+write_view timing/tsu_tile.v [read_view tsu_tile.v]
+write_view timing/tsu_tile_func.sdc [read_view tsu_tile_func.sdc]
+set in [open $source/tsu_tile_slow.spef]
+set spef [open $timing/tsu_tile_slow.spef w]
+while {[gets $in line] >= 0} {
+  if {$line eq "*C_UNIT 1.12 PF"} {
+    puts $spef "*C_UNIT 0.88 PF"
+    break
+  }
+  puts $spef $line
+}
+if {[eof $in]} { error "no \"*C_UNIT 1.12 PF\" line in $source/tsu_tile_slow.spef" }
+fcopy $in $spef
+close $in
+close $spef
+
+set key setup_slack_func_slow_1p08V_125C_ns
+set report [open $::env(CASE_SIGNOFF)/report.json]
+set text [read $report]
+close $report
+if {![regexp "\"$key\": (\[-+0-9.eE\]+)" $text -> slack]} {
+  error "no $key in $::env(CASE_SIGNOFF)/report.json"
+}
+write_view timing/signoff/report.json "\{\n \"figures\": \{\n  \"$key\": $slack\n \}\n\}\n"

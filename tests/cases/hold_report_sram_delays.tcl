@@ -1,7 +1,8 @@
 # Bad input for hold-report: eight more delay cells in front of every SRAM address, data and mask pin, which
 # takes the hold cells far over their share of standard-cell area. On a scratch clock tree and hold repair of
 # the placed database, the share went from 1.57% to "FAIL hold cells take 12.15% of standard-cell area", with
-# macro pins at 10.98%.
+# macro pins at 10.98%. On the clean run's final database it went from 1.08% to 13.58%, with 8.56% on macro
+# pins and 4.33% in chains that no hold path runs through.
 
 read_db $::env(CASE_SOURCE)
 set block [ord::get_db_block]
