@@ -58,8 +58,11 @@ if {[llength $chain_names]} {
   puts "after removing the chains:"
   report_worst_slack -max
   report_tns
-  # The chains were there to isolate loads from a critical net, so that net is repaired again without them
-  repair_timing -setup -setup_margin $place_setup_margin -max_utilization $place_max_utilization -verbose
+  # The chains were there to isolate loads from a critical net, so that net is repaired again without them,
+  # by sizing and cloning only. With buffering allowed, this second pass strung 35 buffers in series on
+  # the worst core_clk path at placement (u_chan_switch.allocated to the thread states, -0.80 ns).
+  repair_timing -setup -setup_margin $place_setup_margin -max_utilization $place_max_utilization -skip_buffering \
+    -verbose
   puts "after repairing again:"
   report_worst_slack -max
   report_tns

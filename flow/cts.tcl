@@ -91,6 +91,9 @@ proc mean_arrival {clocks} {
   }
   return [expr {$total / $count}]
 }
+# With test_mode free, a register's clock pin also carries test_mode's data arrival through the clock mux,
+# which read twice the tree's delay, so the functional clocks are selected while the arrivals are read
+set_case_analysis 0 [get_ports test_mode]
 set balance_target [mean_arrival {core_clk link_clk port_clk}]
 set cfg_root [[$block findITerm u_cfg_clock_mux.u_cell/X] getNet]
 for {set stage 0} {$stage < 24} {incr stage} {
@@ -102,6 +105,7 @@ for {set stage 0} {$stage < 24} {incr stage} {
 }
 puts [format "cfg_clk balance: %d buffers, mean arrival %.3f ns against %.3f ns for the other domains" \
   $stage [mean_arrival cfg_clk] $balance_target]
+unset_case_analysis [get_ports test_mode]
 
 # SRAM clock taps
 source flow/cts_sram_taps.tcl
