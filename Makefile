@@ -42,10 +42,14 @@ SIGNOFF_RECORD ?= --record
 FINAL_CHECKS = RESET_XCHECK_NETLIST=$(FLOW_BUILD)/6_final.v SCAN_NETLIST=$(FLOW_BUILD)/6_final.v \
   HOLD_DB=$(FLOW_BUILD)/6_final.odb CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=$(FLOW_BUILD)/reports/6_final_func_%.spef
 
+# Our own checks run beside the sign-off command, whose DRC takes most of its time. The hand-off views
+# come last, since their read-back compares slack with sign-off's.
 signoff: finish
-	status=0; \
+	status=0; mkdir -p build/checks; \
+	$(MAKE) --no-print-directory final-checks > build/checks/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tsu_tile || status=1; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/final_checks.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
