@@ -7,6 +7,164 @@ and TopMetal2 is left to the chip. The block has four functional clocks (``core_
 ``link_clk``, ``port_clk``, ``cfg_clk``) and ``scan_clk``, and it is timed in two modes, ``func``
 and ``shift``. What the pins mean is given in the Interface of tsu_tile.
 
+Pins
+----
+
+Signal pins are on Metal2 on the bottom and top edges and on Metal3 on the left and right edges.
+Positions are in um from the block's lower-left corner, and ``tsu_tile_pins.csv`` gives every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - bottom (south)
+     - Metal2
+     - the five clocks, the four ``*_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]`` and the 80 ``cfg_`` pins
+     - x 1540.8 to 1646.4
+   * - top (north)
+     - Metal2
+     - ``pio_in``, ``pio_out`` and ``pio_oe``, 96 pins
+     - x 1540.8 to 1632.0
+   * - left (west)
+     - Metal3
+     - the 16 ``lrx_`` pins
+     - y 997.1 to 1009.7
+   * - right (east)
+     - Metal3
+     - the 16 ``ltx_`` pins
+     - y 496.4 to 509.0
+
+Clocks
+------
+
+Each clock enters at its bottom-edge pin and passes a clock mux (``u_*_clock_mux``, one
+sg13g2_mux2_2 each) that selects ``scan_clk`` while ``test_mode`` is high. Each domain then has
+its own tree. The ``cfg_clk`` tree carries 17 buffers at its root that bring it to the other
+trees' mean arrival, so that all port registers sit close together in ``shift``. The figures are
+the clock arrival at register and SRAM clock pins from the clock pins, on the final database of
+the closing run (runs/signoff_708752c.rst), from ``make clock-report`` with the SPEF of each
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow: min / mean / max (ns)
+     - Slow skew (ns)
+     - Fast: min / mean / max (ns)
+     - Fast skew (ns)
+   * - ``core_clk``
+     - 1.911 / 2.411 / 2.705
+     - 0.794
+     - 0.818 / 1.044 / 1.243
+     - 0.425
+   * - ``link_clk``
+     - 2.119 / 2.453 / 2.598
+     - 0.479
+     - 0.900 / 1.055 / 1.153
+     - 0.252
+   * - ``port_clk``
+     - 1.273 / 1.411 / 1.524
+     - 0.251
+     - 0.537 / 0.598 / 0.662
+     - 0.125
+   * - ``cfg_clk``
+     - 2.507 / 2.510 / 2.515
+     - 0.009
+     - 1.052 / 1.056 / 1.059
+     - 0.008
+
+``core_clk`` misses the plan's skew of 0.6 ns and insertion of 2.7 ns at the slow corner. Its
+earliest sink is the receive buffer's core-side clock pin and its latest a write-back register of
+the pipeline; one register sits on a trunk net of the tree. In ``shift`` all four trees run from
+``scan_clk`` through the same muxes, with the same insertion delays.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at each interface's port registers. The slack
+figures are the worst of the closing run's sign-off over all paths of the interface, setup at the
+slow corner and hold at whichever corner is worse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Mode
+     - Input budget (ns)
+     - Output budget (ns)
+     - Worst setup slack in / out (ns)
+     - Worst hold slack in / out (ns)
+   * - ``lrx_``, ``ltx_``
+     - func
+     - 4.5
+     - 4.0
+     - 3.303 / 4.767
+     - 0.211 / 0.149
+   * - ``pio_``
+     - func
+     - 9.0
+     - 10.0
+     - 8.978 / 8.466
+     - 0.062 / 0.175
+   * - ``cfg_``
+     - func
+     - 16.0
+     - 16.0
+     - 18.597 / 21.904
+     - 0.053 / 0.166
+   * - ``scan_``
+     - shift
+     - 10.0
+     - 10.0
+     - 26.279 / 26.537
+     - 0.021 / 0.300
+   * - ``*_rst_n``
+     - shift
+     - 10.0
+     - 
+     - 21.932 / 
+     - 0.245 / 
+
+In ``func`` the reset pins are asynchronous inputs, bounded inside the block by their
+synchronizers. Every input is driven in the SDC by an sg13g2_buf_4 and every output loads 20 fF.
+
+Supplies, routing over the block and fill
+-----------------------------------------
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, 2.2 um wide, alternating at a 75.6 um pitch
+across the whole height. The chip grid should land on every strap from TopMetal2 through TopVia2.
+TopMetal2 belongs to the chip, which may route over the whole block on it. Metal1 to TopMetal1
+are obstructed over the whole outline in the abstract.
+
+The block's own static IR drop, with every TopMetal1 pin shape of a rail held at its ideal
+voltage, is 0.12% on ``VDD`` (1.47 mV) and 0.14% on ``VSS`` (1.69 mV) in the closing run's
+sign-off. The chip's grid and bumps take the rest of the 3% that the specification allows.
+
+Metal and active fill are the chip's. The block draws none, so the kit's density rules were not
+run on it, and sign-off's DRC ran without them.
+
+Test protocol
+-------------
+
+Scan shift is the ``shift`` mode. The tester holds ``test_mode`` and ``scan_en`` high, keeps the
+four ``*_rst_n`` pins high (released), holds every functional input low, and clocks ``scan_clk``
+at up to 25 MHz. It drives ``scan_in`` and samples ``scan_out`` within the budgets of the
+specification's limits (10 ns each way from the mean ``scan_clk`` arrival at the port registers).
+The functional outputs toggle with the chains and must be masked. While ``test_mode`` is high
+every SRAM clock is stopped, and each reset pin reaches its domain's registers directly, around
+the synchronizers, so a reset pulse clears the chains.
+
+The eight chains are stitched by position after placement, with a lock-up latch
+(sg13g2_dllrq_1) wherever a chain changes clock domain. Every chain starts and ends on a
+``core_clk`` or ``link_clk`` register. The lengths and end registers of the closing run are in
+``build/flow/reports/scan_chains.rpt``; the scan shift script checks each chain end to end on the
+final netlist.
+
 Views
 -----
 
@@ -105,9 +263,10 @@ netlist with ``tsu_tile_shift.sdc``.
 Parasitics
 ~~~~~~~~~~
 
-The kit's extraction rules hold a single RC model, so one extraction serves both corners and the
-two SPEF files are identical. They are named by corner so that the chip flow can read them
-per corner without a special case.
+The kit's extraction rules hold a single nominal RC model, so one extraction with those rules
+serves both files. The slow file declares its capacitance unit as 1.12 pF and the fast file as
+0.88 pF, which scales every capacitance by that factor, the same maximum and minimum RC that
+sign-off times the two corners with. The chip flow should read each file at its own corner.
 
 Constraints
 -----------
@@ -148,15 +307,20 @@ the hand-off before the layout is finished.
 Hold buffers
 ------------
 
-The hold buffers and delay cells that repair adds after the clock tree are split by what they
-feed, so the chip team can see where the area went. A cell that feeds several sinks is shared
-evenly among them, so the cell counts can be fractional. The limit on the total is given in the
-tsu_tile specification, section Hold at the SRAM pins.
+The hold buffers and delay cells that repair adds after the clock tree are split by the hold path
+each one repairs, so the chip team can see where the area went. ``make hold-report`` searches
+each hold cell's worst hold path to every endpoint it reaches, at each corner, and gives each
+endpoint the first class in the table whose rule its path meets: an SRAM pin at either end, a
+reset pin (a removal or recovery check), a port at either end by its interface, a scan input or
+lock-up latch at the end, two registers on different clocks, and two registers on one clock. A
+cell that reaches several endpoints is divided evenly among them, so counts can be fractional.
+The slack is the class's worst hold path. The limit on the total is given in the tsu_tile
+specification, section Hold at the SRAM pins.
 
-The figures come from ``make hold-report HOLD_DB=build/flow/6_final.odb``, run by ``make
-final-checks`` on the routed tile of the clean-checkout run of commit 632bec4
-(runs/signoff_632bec4.rst). That tile still misses setup, and its figures will change with the
-next routed run.
+The figures come from the final database of the closing run (runs/signoff_708752c.rst), with
+the SPEF of each corner, as ``make final-checks`` ran it. The flow SDC leaves ``test_mode`` free,
+so paths that exist only in ``shift`` (reset pins, and crossings whose clocks meet only on
+``scan_clk``) are classed with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -164,24 +328,70 @@ next routed run.
    * - Class
      - Cells
      - Area (um2)
-     - Share of standard-cell area (%)
-   * - Domain crossings
-     - 228.4
-     - 3,729.7
-     - 0.35
+     - Share (%)
+     - Worst hold, fast (ns)
+     - Worst hold, slow (ns)
    * - Macro pins
-     - 92.3
-     - 1,507.3
-     - 0.14
+     - 145.3
+     - 2,372.0
+     - 0.22
+     - 0.053
+     - 0.039
+   * - Reset pins
+     - 4.0
+     - 65.3
+     - 0.01
+     - 0.253
+     - 0.800
+   * - Link ports
+     - 24.0
+     - 391.9
+     - 0.04
+     - 0.197
+     - 0.575
+   * - Port block pins (``pio_``)
+     - 23.0
+     - 375.6
+     - 0.04
+     - 0.267
+     - 0.724
+   * - Register port (``cfg_``)
+     - 8.0
+     - 130.6
+     - 0.01
+     - 0.280
+     - 0.743
+   * - Scan ports
+     - 1.0
+     - 16.3
+     - 0.00
+     - 0.229
+     - 0.720
    * - Scan chains
-     - 44.4
-     - 724.9
-     - 0.07
-   * - Other
-     - 329.9
-     - 5,387.3
-     - 0.51
+     - 51.5
+     - 841.0
+     - 0.08
+     - 0.212
+     - 0.606
+   * - Domain crossings
+     - 287.2
+     - 4,689.4
+     - 0.44
+     - 0.134
+     - 0.444
+   * - Same domain
+     - 14.1
+     - 229.8
+     - 0.02
+     - 0.354
+     - 0.973
    * - Total
-     - 695
-     - 11,349.1
-     - 1.08
+     - 558
+     - 9,111.9
+     - 0.86
+     - 
+     - 
+
+No cell is left without a hold path through it. The worst path of each class is printed by the
+report, for example the macro pins' ``u_link_rx.buffer_wdata[13]`` to
+``u_rx_buffer.u_sram/A_DIN[13]`` at +0.039 ns at the slow corner.

@@ -58,8 +58,8 @@ reason = "request, acknowledge and ready levels of the packet-buffer crossings, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_*_fifo.write_gray", "u_*_fifo.read_gray", "u_*_fifo.write_binary", "u_*_fifo.read_binary"]
-reason = "Gray pointers of the descriptor and slot FIFOs. Synthesis merges each pointer's top bit with the binary count's, so the binary registers are named too"
+from = ["u_*_fifo.write_gray", "u_*_fifo.read_gray"]
+reason = "Gray pointers of the descriptor and slot FIFOs. A pointer's top Gray bit equals the binary count's, and synthesis keeps one register for both, named by the Gray pointer in the netlist of the closing run"
 
 [[crossing]]
 scheme = "synchroniser"
