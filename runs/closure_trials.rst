@@ -59,6 +59,48 @@ a register's clock pin also carries ``test_mode``'s data arrival through the clo
 read 4.76 ns for the other trees against 2.54 ns with ``test_mode`` held at 0. Commit 7e772d7 reads
 the arrivals with the functional clocks selected.
 
+A third ECO round on the closing run
+-----------------------------------
+
+Two variants of one more ECO round were run from the closing run's last ECO database
+(``5_eco2.odb``, -0.56 ns), with 4 threads, as the third attempt at the last setup misses.
+
+The first allowed no buffer or inverter below size 4 in the ECO's repairs, since the closing run's
+first round had made ``core_clk`` worse (-0.70 to -1.42 ns) with an ``sg13g2_buf_1`` that its
+electrical repair placed without a wire estimate (EST-0027). Its sizing reached -0.477 ns on the
+estimate; it was stopped before routing for the second variant, which adds a 50% slew margin to
+the electrical repair, so that single-load nets like the worst path's (1.40 and 2.16 ns slews
+against a limit of 2.51) are buffered::
+
+  [INFO RSZ-0034] Found 703 slew violations.
+  [INFO RSZ-0038] Inserted 366 buffers in 282 nets.
+      final |       0 |      18 |        0 |      0 |    16 |    +0.0% |   -0.620 | ...
+  ECO: 4726 nets new or changed
+  ECO: router violations 0, antenna violations on 4 nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, routed, sign-off's parasitics
+     - Closing run
+     - Third round
+   * - ``core_clk`` WNS / TNS (ns)
+     - -0.56 / -0.89
+     - -0.52 / -2.02
+   * - ``link_clk`` WNS / TNS (ns)
+     - -0.02 / -0.02
+     - +0.17 / 0
+   * - slew misses, slow corner (flow's check)
+     - 5
+     - 0
+   * - antenna nets after the ECO
+     - 0
+     - 4
+
+The worst path moved from ``u_chan_switch.io_rdata[6]`` to ``u_port_block.io_rdata[7]``
+(-0.52 ns), and more endpoints miss. With 4 antenna nets left, this database was not taken
+further, and sign-off did not judge it.
+
 Closing runs stopped and started again
 --------------------------------------
 

@@ -169,13 +169,41 @@ named in the first column.
      - not run
      - not read
      - 53.00% at the floorplan
+   * - :doc:`closure_trials`
+     - side folders on the databases of cts_chains and of the closing run
+     - global route, ECO
+     - global route: -1.75 before repair, -0.15 after; ECO on routed: -2.36 to -0.29 estimated
+     - included in the first column
+     - not read
+     - not read
+     - not read
+     - +0.05 (global route)
+     - 0
+     - 0 router violations after the ECO
+     - not read
+     - 53.00% at the floorplan
+   * - :doc:`signoff_708752c`
+     - 708752c (clean checkout, ``make signoff``, the closing run)
+     - routed, two ECO rounds, GDS, sign-off run
+     - -0.56 / -0.89 (sign-off: -0.563)
+     - -0.02 / -0.02 (sign-off: -0.023)
+     - 8.47 / 0
+     - 18.40 / 0
+     - 15.58 (sign-off: 15.58)
+     - +0.03 (sign-off: +0.021, shift fast corner)
+     - 0 (7 extra iterations)
+     - 0 (density rules not run)
+     - 1,061,368
+     - 53.00% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
 :doc:`rtl_names` records the register names of the synthesized arrays and
 :doc:`parasitics_correlation` the flow's estimated against extracted wire capacitance, and
-:doc:`route_electrical` the electrical repair at global route, judged there in a side folder. The picture ``routed.png``
-is the final layout of run signoff_632bec4, with supply straps hidden, as ``flow/finish.tcl``
-saves it. ``placed.png`` is the placed layout of run place_86ca249.
+:doc:`route_electrical` the electrical repair at global route, judged there in a side folder.
+:doc:`timing_correlation` compares the flow's timing with sign-off's on one database. The picture
+``routed.png`` is the final layout of the closing run signoff_708752c, with supply straps hidden,
+as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows its placed ``link_tx``
+(``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249.
 
 .. image:: routed.png

@@ -15,7 +15,7 @@ resistances, one nominal SPEF, and a copy for each corner with the scaled capaci
 Check on the same database
 --------------------------
 
-``flow/route_timing.tcl`` of the closure commit was run on the final
+``flow/route_timing.tcl`` of commit 649eb0e was run on the final
 database of the clean run of 632bec4 (``6_final.odb``), in ``func`` mode, and its 20 worst
 slow-corner setup endpoints were compared with sign-off's slack on the same endpoints from that
 run's report (``timing/func/slow_1p08V_125C``). The flow's figure is printed to 10 ps.
