@@ -11,18 +11,18 @@ the route table, vectors and memory. The tile is laid out flat with nine SRAMs.
 ![Routed tile of the closing run](runs/routed.png)
 
 The design is **not signed off**. The closing `make signoff`, from a clean checkout of commit
-708752c (runs/signoff_708752c.rst), reached the GDS and a complete sign-off report:
-SIGNOFF FAIL, with 23 checks passed. Three failures came from that commit's configuration
-rather than the layout: a crossing entry named registers that this synthesis had merged away, and
-two pending rows had gone stale because their items now pass. With the configuration corrected in
-the closing commit, the same views give no failing check and leave slack, clocks and electrical
-open (`signoff run --only crossings,clocks,rtl,slack,electrical`, runs/signoff_708752c.rst). Routing, DRC (density rules not run), LVS, antenna, IR drop and gate-level
-simulation are clean, hold is met at every corner in both modes, and the rtl comparison now
-passes on the final netlist. What is still open is listed below and in `signoff/pending`: setup at
-the slow corner (-0.563 ns on 5 endpoints), 7 pins over Liberty's slew, capacitance and fanout
-limits, clock-pin slew at 2 pins, the own clock report's `core_clk` skew, and func hold read
-from the hand-off views. `signoff` is the
-project's sign-off tool, and only SIGNOFF PASS from it is a sign-off.
+708752c (runs/signoff_708752c.rst), reached the GDS and a complete sign-off report: SIGNOFF FAIL,
+with 23 checks passed. The rtl and crossings failures and part of the clocks failure came from
+that commit's configuration, not from the layout. A crossing entry named registers that this
+synthesis had merged away, and two pending rows had gone stale because their items now pass. With
+the configuration corrected in the closing commit, the same views give no failing check and leave
+slack, clocks and electrical open (`signoff run --only crossings,clocks,rtl,slack,electrical`).
+Routing, DRC (density rules not run), LVS, antenna, IR drop and gate-level simulation are clean,
+hold is met at every corner in both modes, and the rtl comparison passes on the final netlist.
+Still open, in `signoff/pending`: setup at the slow corner (-0.563 ns on 5 endpoints), 7 pins over
+Liberty's slew, capacitance and fanout limits, clock-pin slew at 2 pins, the own clock report's
+`core_clk` skew, and func hold read from the hand-off views. `signoff` is the project's sign-off
+tool, and only SIGNOFF PASS from it is a sign-off.
 
 ## Targets and measured results
 
