@@ -24,6 +24,14 @@ source [file join $constraints_dir tsu_tile_common.sdc]
 
 # Liberty's fanout limit of 8, which repair_design honours only when the SDC names it
 set_max_fanout 8 [current_design]
+
+# Slew bound for repair
+# Liberty allows 2.5 ns at the slow corner. Repair to that left single-load nets behind one-size cells
+# (a221oi_1, nand4_1) at 1.4 to 2.2 ns, and on the worst path of the closing run of 708752c the capturing
+# register then took 0.74 ns of setup time. The flow holds every net to 1 ns, under an eighth of the core
+# period. The mode SDCs keep Liberty's limits.
+set_max_transition 1.0 [current_design]
+
 source [file join $constraints_dir tsu_tile_ports.sdc]
 source [file join $constraints_dir tsu_tile_crossings.sdc]
 source [file join $constraints_dir tsu_tile_scan.sdc]

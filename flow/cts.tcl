@@ -67,6 +67,8 @@ foreach net [$block getNets] {
   puts "[$net getName]: [llength $loads] loads split among [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}] buffers"
 }
 
+source flow/cts_trunk_registers.tcl
+
 # Constraints with the tree
 # The port budgets count from the mean register arrival, which exists only now
 set ::clock_tree_built 1

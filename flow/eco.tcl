@@ -72,6 +72,9 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
+# Setup repair can leave a net over the limits: in the closing run of 708752c the second round's rebuffering
+# left a fanout of 9 and a 3.7 ns slew, so the limits are repaired again ahead of hold
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
 detailed_placement
