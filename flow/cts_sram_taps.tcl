@@ -8,8 +8,10 @@ set max_climb 8
 # The local-memory read path binds the core clock, and every SRAM input has several nanoseconds of setup to
 # spare, so the taps aim well ahead of the mean
 set tap_margin 0.4
-# An SRAM clock pin counts in its domain's skew, so no tap goes further ahead of the latest register than this
-set skew_cap 0.55
+# An SRAM clock pin counts in its domain's skew, so no tap goes further ahead of the latest register than this.
+# The routed tree spreads more than the estimate: in the closing run of 708752c the taps, held to 0.55 ns
+# here, ended 0.79 ns ahead of the latest core_clk register, so the cap leaves 0.3 ns for that growth.
+set skew_cap 0.3
 
 # Functional clocks only
 # The flow SDC lets scan_clk reach every register as well, and its longer path would hide the functional
