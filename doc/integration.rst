@@ -181,7 +181,7 @@ openroad session of its own.
    * - ``tsu_tile.gds``
      - Layout, a copy of the GDS that ``make finish`` streams with KLayout
    * - ``tsu_tile.v``
-     - Netlist, without fill cells and antenna diodes and without supply ports
+     - Netlist with the antenna diodes, without fill cells and supply ports
    * - ``tsu_tile.lef``
      - Abstract with pins, supply pins and obstructions
    * - ``tsu_tile_pins.csv``
@@ -296,7 +296,7 @@ Checks
 chip flow reads them. It reports every failure it finds and stops early only where a view is
 missing or cannot be read. The check compares the pin list with the abstract and both models,
 looks for the obstructions on Metal1 to Metal5 and the TopMetal1 supply pins, compares the two
-models' clock-to-output arcs, looks for fill cells and antenna diodes in the netlist, and links
+models' clock-to-output arcs, looks for fill cells in the netlist, and links
 the netlist with the standard-cell and SRAM libraries to read both SDCs, where a single warning
 counts as a failure. The bad views in ``build/handoff/cases`` are made from the good ones by the
 script in ``tests/cases``, and every one of them must fail.

@@ -13,11 +13,12 @@ global_connect
 check_placement -verbose
 
 # Database, DEF and netlist
-# The database and the DEF are written before any extraction, which drops the router's patches
+# The database and the DEF are written before any extraction, which drops the router's patches. The netlist
+# keeps the antenna diodes. Without them the extraction's nets that carry a diode did not read, and the hold
+# slack read back from the hand-off views of the closing run of 708752c was 0.077 ns under sign-off's.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp} \
-  $build/6_final.v
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
 
 # Layout picture, supply straps hidden
 save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/6_final.png

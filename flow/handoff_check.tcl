@@ -81,9 +81,15 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   }
   set spef $handoff/tsu_tile_$corner.spef
   if {![file exists $spef]} { check_stop "timing: missing tsu_tile_$corner.spef" }
-  # The netlist has no antenna diodes, so every diode pin in the SPEF is reported as not found and its pin
-  # capacitance is left out. On the clean run's views that moved the worst hold slack by 0.006 ns at most.
+  # A SPEF pin on an instance that the netlist lacks leaves its whole net unread, so the net reads as
+  # pin capacitance only
+  utl::teeStringBegin
   read_spef $spef
+  set spef_log [utl::teeStringEnd]
+  set missing [regexp -all -line {^\[WARNING STA-1648\] .* not found\.$} $spef_log]
+  if {$missing} {
+    check_fail "timing: tsu_tile_$corner.spef names $missing instance pins that tsu_tile.v lacks"
+  }
   set_operating_conditions -analysis_type on_chip_variation
   set sta_recovery_removal_checks_enabled 1
   set sta_gated_clock_checks_enabled 1
@@ -297,8 +303,8 @@ puts "lib: [dict size $slow_delays] clock-to-output arcs compared"
 
 # Netlist
 set netlist [read_text $handoff/tsu_tile.v]
-set fillers [regexp -all -line {^\s*(sg13g2_fill_[0-9]+|sg13g2_antennanp)\s} $netlist]
-if {$fillers} { check_fail "netlist: $fillers fill or antenna diode instances" }
+set fillers [regexp -all -line {^\s*sg13g2_fill_[0-9]+\s} $netlist]
+if {$fillers} { check_fail "netlist: $fillers fill instances" }
 
 # Mode constraints on the netlist
 # Each SDC must read without the flow's scripts and match every name in the netlist

@@ -219,3 +219,22 @@ capacitance the SPEF then cannot place, and 174 drivers are unannotated; which o
 func hold path was not found. It is listed in ``signoff/pending`` as ``handoff-timing``.
 ``make signoff`` stopped at that failure, so the bad-view cases were run afterwards with ``make -k
 handoff-cases`` in the same clone, and every bad view failed its check.
+
+The cause was found afterwards on the same views. The worst func hold path of the read-back ends at
+``u_rx_buffer.u_sram/A_DIN[3]`` (-0.04 ns), a net with an SRAM antenna diode. read_spef reported the
+diode pins as not found and left 123 drivers partly unannotated, which drops their nets' wire
+capacitance. Writing the netlist from the same final database with the diodes kept (only fill
+removed), ``make handoff`` with its views in a scratch folder then gave, against the same sign-off
+folder::
+
+  mode   corner   setup  signoff     hold  signoff  result
+  func   slow    -0.563   -0.563    0.039    0.039  PASS
+  func   fast     3.912    3.912    0.030    0.030  PASS
+  shift  slow    15.576   15.576    0.170    0.170  PASS
+  shift  fast    17.522   17.522    0.021    0.021  PASS
+
+The final netlist now keeps the antenna diodes, and the timing read-back fails when the SPEF names
+an instance pin that the netlist lacks. A bad view with one diode taken out of the netlist fails
+that check (``FAIL timing: tsu_tile_slow.spef names 1 instance pins that tsu_tile.v lacks``). The
+flattening of the port budgets was ruled out first: SDCs written with one corner loaded pick other
+reference registers but gave the same worst slack at both corners.

@@ -2,7 +2,8 @@
 # obstruction gone from the LEF, the slow model passed off as the fast one, VSS a signal pin in the slow
 # model, a fill cell left in the netlist, a pin that matches nothing in the functional SDC and a file sourced
 # from the shift SDC. In timing/, for the read-back timing: the slow SPEF at the fast corner's capacitance
-# scale, against a sign-off folder with the slow functional setup figure only.
+# scale and one antenna diode gone from the netlist, against a sign-off folder with the slow functional setup
+# figure only.
 
 set source $::env(CASE_SOURCE)
 set out $::env(CASE_OUT)
@@ -46,7 +47,11 @@ foreach name {tsu_tile.gds tsu_tile_slow.spef tsu_tile_fast.spef} {
 # Timing read-back
 set timing $out/timing
 file mkdir $timing/signoff
-write_view timing/tsu_tile.v [read_view tsu_tile.v]
+set netlist [read_view tsu_tile.v]
+if {![regsub {\n\s*sg13g2_antennanp [^;]*;} $netlist {} netlist]} {
+  error "no antenna diode in $source/tsu_tile.v"
+}
+write_view timing/tsu_tile.v $netlist
 write_view timing/tsu_tile_func.sdc [read_view tsu_tile_func.sdc]
 set in [open $source/tsu_tile_slow.spef]
 set spef [open $timing/tsu_tile_slow.spef w]
