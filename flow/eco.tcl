@@ -73,10 +73,11 @@ global_route -start_incremental -allow_congestion
 # Nets that repair adds or changes have no extraction, and without an estimate the resizer took them for bare
 # pins: in the first round of the closing run of 1dcdbe3 it put a sg13g2_buf_1 on a 256 fF net (1.1 ns), and
 # setup went from -0.20 to -0.77 ns once extracted. With FLOW_ECO_ESTIMATE set, every net gets the
-# incremental global route's estimate, and the extraction is then read again over the nets it covers, so
-# that only new and changed nets keep the estimate.
+# placement estimate, and the extraction is then read again over the nets it covers, so that only new and
+# changed nets keep the estimate. The global route's estimate would serve better, but the incremental route
+# of a routed database misses pins, and repair_design stopped on such a net (RSZ-0074).
 if {[info exists ::env(FLOW_ECO_ESTIMATE)]} {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   read_spef -corner slow $build/reports/${from}_func_slow.spef
   read_spef -corner fast $build/reports/${from}_func_fast.spef
   puts "with the estimate on nets without extraction:"
