@@ -46,7 +46,7 @@ sg13g2_mux2_2 each) that selects ``scan_clk`` while ``test_mode`` is high. Each 
 its own tree. The ``cfg_clk`` tree carries 17 buffers at its root that bring it to the other
 trees' mean arrival, so that all port registers sit close together in ``shift``. The figures are
 the clock arrival at register and SRAM clock pins from the clock pins, on the final database of
-the closing run (runs/signoff_708752c.rst), from ``make clock-report`` with the SPEF of each
+the closing run (runs/signoff_a05750a.rst), from ``make clock-report`` with the SPEF of each
 corner.
 
 .. list-table::
@@ -58,37 +58,39 @@ corner.
      - Fast: min / mean / max (ns)
      - Fast skew (ns)
    * - ``core_clk``
-     - 1.911 / 2.411 / 2.705
-     - 0.794
-     - 0.818 / 1.044 / 1.243
-     - 0.425
+     - 2.006 / 2.404 / 2.651
+     - 0.645
+     - 0.855 / 1.036 / 1.153
+     - 0.298
    * - ``link_clk``
-     - 2.119 / 2.453 / 2.598
-     - 0.479
-     - 0.900 / 1.055 / 1.153
-     - 0.252
+     - 2.232 / 2.497 / 2.641
+     - 0.409
+     - 0.934 / 1.073 / 1.175
+     - 0.241
    * - ``port_clk``
-     - 1.273 / 1.411 / 1.524
-     - 0.251
-     - 0.537 / 0.598 / 0.662
-     - 0.125
+     - 1.377 / 1.406 / 1.507
+     - 0.130
+     - 0.579 / 0.595 / 0.654
+     - 0.074
    * - ``cfg_clk``
-     - 2.507 / 2.510 / 2.515
-     - 0.009
-     - 1.052 / 1.056 / 1.059
-     - 0.008
+     - 2.472 / 2.476 / 2.485
+     - 0.013
+     - 1.045 / 1.050 / 1.059
+     - 0.013
 
-``core_clk`` misses the plan's skew of 0.6 ns and insertion of 2.7 ns at the slow corner. Its
-earliest sink is the receive buffer's core-side clock pin and its latest a write-back register of
-the pipeline; one register sits on a trunk net of the tree. In ``shift`` all four trees run from
-``scan_clk`` through the same muxes, with the same insertion delays.
+``core_clk`` misses the plan's skew of 0.6 ns at the slow corner, and meets it at the fast one.
+Its earliest sink is the clock pin of local-memory bank 1, whose clock gate sits near the root of
+the tree, and its latest a scheduler register. Every insertion delay is under its target. In
+``shift`` all four trees run from ``scan_clk`` through the same muxes, with the same insertion
+delays.
 
 Port budgets
 ------------
 
 The budgets count from the mean clock arrival at each interface's port registers. The slack
-figures are the worst of the closing run's sign-off over all paths of the interface, setup at the
-slow corner and hold at whichever corner is worse.
+figures are the worst of the sign-off of commit 708752c (runs/signoff_708752c.rst) over all paths
+of the interface, setup at the slow corner and hold at whichever corner is worse. They were not
+read again on the closing run of a05750a.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +144,8 @@ TopMetal2 belongs to the chip, which may route over the whole block on it. Metal
 are obstructed over the whole outline in the abstract.
 
 The block's own static IR drop, with every TopMetal1 pin shape of a rail held at its ideal
-voltage, is 0.12% on ``VDD`` (1.47 mV) and 0.14% on ``VSS`` (1.69 mV) in the closing run's
-sign-off. The chip's grid and bumps take the rest of the 3% that the specification allows.
+voltage, is 0.12% on ``VDD`` (1.41 mV) and 0.15% on ``VSS`` (1.80 mV) in the sign-off of the
+closing run (runs/signoff_a05750a.rst). The chip's grid and bumps take the rest of the 3% that the specification allows.
 
 Metal and active fill are the chip's. The block draws none, so the kit's density rules were not
 run on it, and sign-off's DRC ran without them.
@@ -317,7 +319,7 @@ cell that reaches several endpoints is divided evenly among them, so counts can 
 The slack is the class's worst hold path. The limit on the total is given in the tsu_tile
 specification, section Hold at the SRAM pins.
 
-The figures come from the final database of the closing run (runs/signoff_708752c.rst), with
+The figures come from the final database of the closing run (runs/signoff_a05750a.rst), with
 the SPEF of each corner, as ``make final-checks`` ran it. The flow SDC leaves ``test_mode`` free,
 so paths that exist only in ``shift`` (reset pins, and crossings whose clocks meet only on
 ``scan_clk``) are classed with the rest.
@@ -332,66 +334,66 @@ so paths that exist only in ``shift`` (reset pins, and crossings whose clocks me
      - Worst hold, fast (ns)
      - Worst hold, slow (ns)
    * - Macro pins
-     - 145.3
-     - 2,372.0
-     - 0.22
-     - 0.053
-     - 0.039
+     - 247.6
+     - 4,011.1
+     - 0.37
+     - 0.045
+     - 0.100
    * - Reset pins
-     - 4.0
-     - 65.3
-     - 0.01
-     - 0.253
-     - 0.800
-   * - Link ports
-     - 24.0
-     - 391.9
-     - 0.04
-     - 0.197
-     - 0.575
-   * - Port block pins (``pio_``)
-     - 23.0
-     - 375.6
-     - 0.04
-     - 0.267
-     - 0.724
-   * - Register port (``cfg_``)
-     - 8.0
-     - 130.6
-     - 0.01
-     - 0.280
-     - 0.743
-   * - Scan ports
-     - 1.0
-     - 16.3
+     - 3.0
+     - 49.0
      - 0.00
-     - 0.229
-     - 0.720
+     - 0.091
+     - 0.266
+   * - Link ports
+     - 26.0
+     - 424.6
+     - 0.04
+     - 0.215
+     - 0.620
+   * - Port block pins (``pio_``)
+     - 22.0
+     - 359.3
+     - 0.03
+     - 0.267
+     - 0.726
+   * - Register port (``cfg_``)
+     - 6.0
+     - 98.0
+     - 0.01
+     - 0.277
+     - 0.736
+   * - Scan ports
+     - 2.0
+     - 32.7
+     - 0.00
+     - 0.192
+     - 0.588
    * - Scan chains
-     - 51.5
-     - 841.0
-     - 0.08
-     - 0.212
-     - 0.606
+     - 57.0
+     - 930.1
+     - 0.09
+     - 0.237
+     - 0.670
    * - Domain crossings
-     - 287.2
-     - 4,689.4
-     - 0.44
-     - 0.134
-     - 0.444
+     - 288.2
+     - 4,705.8
+     - 0.43
+     - 0.089
+     - 0.374
    * - Same domain
-     - 14.1
-     - 229.8
-     - 0.02
-     - 0.354
-     - 0.973
+     - 26.2
+     - 428.4
+     - 0.04
+     - 0.357
+     - 0.980
    * - Total
-     - 558
-     - 9,111.9
-     - 0.86
+     - 678
+     - 11,038.8
+     - 1.01
      - 
      - 
 
 No cell is left without a hold path through it. The worst path of each class is printed by the
-report, for example the macro pins' ``u_link_rx.buffer_wdata[13]`` to
-``u_rx_buffer.u_sram/A_DIN[13]`` at +0.039 ns at the slow corner.
+report, for example the macro pins' ``u_chan_switch.rx_addr[8]`` to
+``u_rx_buffer.u_sram/B_ADDR[8]`` at +0.045 ns at the fast corner.

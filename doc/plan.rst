@@ -196,7 +196,11 @@ register setup.
 
 The margin must also cover the SRAM clock arriving later than the capturing register's clock. A
 macro clocked early, on the other hand, gains on this path, so the clock tree taps each SRAM clock
-gate so that no SRAM clock arrives later than the mean of its domain's registers.
+gate so that no SRAM clock arrives later than the mean of its domain's registers. An SRAM clock pin
+counts in its domain's skew, though, so no tap may go more than 0.3 ns ahead of the domain's latest
+register on the placement estimate. The routed tree spreads further than the estimate: in the
+closing run of 708752c the taps were held to 0.55 ns and ended 0.79 ns ahead, while every SRAM read
+path kept at least 0.83 ns of setup slack.
 
 Hold at the SRAM pins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -430,7 +434,9 @@ Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal 
 vertical straps, with the block's supply pins on TopMetal1; Metal5 straps cross each SRAM's Metal4
 supply pins. TopMetal2 belongs to the chip. Clocks route on Metal4 and Metal5, and the trunk nets
 between tree buffers that span 400 um or more take double spacing. Double width is left off, because
-the router left such nets open. The longest
+the router left such nets open. The tree builder can leave a register on a trunk net beside the
+leaf buffers (22 in the closing run of 708752c, two of them over the clock slew limit at the typical
+corner), so after the tree the registers of each such net get a leaf buffer of their own on it. The longest
 trees are ``link_clk`` (west edge to east edge) and ``port_clk`` (south pin to north gap); the
 targets are insertion delay under 2.7 ns for ``core_clk`` and ``link_clk`` and 3.5 ns for
 ``port_clk``, and skew under 0.6 ns in each domain, registers and SRAM clock pins together, at the
@@ -470,5 +476,15 @@ What the factors leave is scatter between single nets: the global-route estimate
 net at 0.65 of its extraction, and one long net in the worst path of that run at half. A path
 crosses ten to twenty nets, so the scatter mostly averages out, and the repairs keep a setup
 margin against the rest: 0.1 ns after the clock tree, where the estimate is from placement, and
-0.05 ns at global route. The ECO repairs on the scaled extraction itself, without margin. Hold
-keeps 0.05 ns through the tree and global route stages and 0.02 ns in the ECO.
+0.05 ns at global route. The ECO repairs on the scaled extraction itself, without margin. Nets
+that an ECO round adds or changes have no extraction yet. In the first two rounds the resizer then
+takes them for bare pins, so those rounds can leave a weak buffer on a long net. The third round
+gives such nets the placement estimate. Hold keeps 0.05 ns through the tree and global route stages
+and 0.02 ns in the ECO.
+
+The flow also holds every net to 1 ns of slew, where Liberty allows 2.5 ns at the slow corner. A slow
+edge costs twice: in the driving gate's delay, and in the capturing register's setup time, which was
+0.74 ns at a 2.2 ns slew against about 0.35 ns on ordinary paths in the closing run of 708752c. That
+run's worst paths ended in one-size gates (``sg13g2_a221oi_1``, ``sg13g2_nand4_1``) on long
+single-load nets, which the routed ECO could neither size nor buffer. Repair at placement and
+global route buffers such nets while the cells can still move. The mode SDCs keep Liberty's limits.

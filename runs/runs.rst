@@ -183,7 +183,7 @@ named in the first column.
      - not read
      - 53.00% at the floorplan
    * - :doc:`signoff_708752c`
-     - 708752c (clean checkout, ``make signoff``, the closing run)
+     - 708752c (clean checkout, ``make signoff``, the previous closing run)
      - routed, two ECO rounds, GDS, sign-off run
      - -0.56 / -0.89 (sign-off: -0.563)
      - -0.02 / -0.02 (sign-off: -0.023)
@@ -195,6 +195,19 @@ named in the first column.
      - 0 (density rules not run)
      - 1,061,368
      - 53.00% at the floorplan
+   * - :doc:`signoff_a05750a`
+     - a05750a (clean clone moved forward, sign-off at fb60ba9, the closing run)
+     - routed, three ECO rounds, GDS, sign-off run
+     - -0.02 / -0.02 (sign-off: -0.022)
+     - +0.22 / 0
+     - +8.49 / 0
+     - +18.41 / 0
+     - 15.80 (sign-off: 15.80)
+     - +0.03 (sign-off: +0.026, func fast corner)
+     - 0 (extra iterations)
+     - 0 (density rules not run)
+     - 1,093,323
+     - 53.00% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
@@ -202,8 +215,8 @@ The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off r
 :doc:`parasitics_correlation` the flow's estimated against extracted wire capacitance, and
 :doc:`route_electrical` the electrical repair at global route, judged there in a side folder.
 :doc:`timing_correlation` compares the flow's timing with sign-off's on one database. The picture
-``routed.png`` is the final layout of the closing run signoff_708752c, with supply straps hidden,
-as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows its placed ``link_tx``
-(``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249.
+``routed.png`` is the final layout of the closing run signoff_a05750a, with supply straps hidden,
+as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows the placed ``link_tx`` of run
+signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249.
 
 .. image:: routed.png
