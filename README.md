@@ -10,15 +10,15 @@ the route table, vectors and memory. The tile is laid out flat with nine SRAMs.
 
 ![Routed tile of the closing run](runs/routed.png)
 
-The design is **not signed off**. The closing run, `make signoff` on a clean clone moved forward
-to commit a05750a for its flow and fb60ba9 for its sign-off (runs/signoff_a05750a.rst), reached
-the GDS and a complete sign-off report: SIGNOFF OPEN, with 26 checks passed, slack and electrical open under their rows in `signoff/pending`, and none failed. Routing, DRC
-(density rules not run), LVS, antenna, IR drop and gate-level simulation are clean, hold is met at
-every corner in both modes, the clock-pin slew and port skew limits are met, and the hand-off
-views read back to sign-off's slack in every mode and corner. Still open, in `signoff/pending`:
-setup at the slow corner, -0.022 ns at one endpoint, the slew at one SRAM address pin, and the
-own clock report's `core_clk` skew of 0.645 ns against 0.6. `signoff` is the project's sign-off
-tool, and only SIGNOFF PASS from it is a sign-off.
+The design is **not signed off**. The closing run, on a clean clone moved forward to commit a05750a
+for its flow and fb60ba9 for its sign-off (runs/signoff_a05750a.rst), reached the GDS and a complete
+sign-off report: SIGNOFF OPEN, with 26 checks passed, slack and electrical open under their rows in
+`signoff/pending`, and none failed. Routing, DRC (density rules not run), LVS, antenna, IR drop and
+gate-level simulation are clean, hold is met at every corner in both modes, the clock-pin slew and
+port skew limits are met, and the hand-off views read back to sign-off's slack in every mode and
+corner. Still open, in `signoff/pending`: setup at the slow corner, -0.022 ns at one endpoint, the
+slew at one SRAM address pin, and the own clock report's `core_clk` skew of 0.645 ns against 0.6.
+`signoff` is the project's sign-off tool, and only SIGNOFF PASS from it is a sign-off.
 
 ## Targets and measured results
 
