@@ -476,11 +476,21 @@ What the factors leave is scatter between single nets: the global-route estimate
 net at 0.65 of its extraction, and one long net in the worst path of that run at half. A path
 crosses ten to twenty nets, so the scatter mostly averages out, and the repairs keep a setup
 margin against the rest: 0.1 ns after the clock tree, where the estimate is from placement, and
-0.05 ns at global route. The ECO repairs on the scaled extraction itself, without margin. Nets
-that an ECO round adds or changes have no extraction yet. In the first two rounds the resizer then
-takes them for bare pins, so those rounds can leave a weak buffer on a long net. The third round
-gives such nets the placement estimate. Hold keeps 0.05 ns through the tree and global route stages
-and 0.02 ns in the ECO.
+0.05 ns at global route. The first three ECO rounds repair on the scaled extraction itself,
+without margin. Nets that an ECO round adds or changes have no extraction yet. In the first two
+rounds the resizer then takes them for bare pins, so those rounds can leave a weak buffer on a long
+net. The third and fourth rounds give such nets the placement estimate. On the closing run of
+a05750a the third round repaired the last endpoint to +0.008 ns on that estimate, and the
+extraction then read -0.022 ns, so the fourth round repairs setup to a margin of 0.1 ns. Hold
+keeps 0.05 ns through the tree and global route stages and 0.02 ns in the ECO.
+
+The fourth round also makes two edits that the resizer does not make by itself. An SRAM clock pin
+that leads its domain's latest register by more than 0.45 ns gets buffers in front of it, one at
+a time, until it leads by no more; the clock taps of the tree stage only ever move a clock gate
+earlier, and the placer had left local memory bank 1's gate near the root of the tree, 0.645 ns
+ahead of the latest register in that run. An SRAM input over its slew limit gets a buffer just
+outside the halo; that run had one, behind 0.157 ns of wire, which the resizer found and left as it
+was.
 
 The flow also holds every net to 1 ns of slew, where Liberty allows 2.5 ns at the slow corner. A slow
 edge costs twice: in the driving gate's delay, and in the capturing register's setup time, which was

@@ -83,11 +83,43 @@ if {[info exists ::env(FLOW_ECO_ESTIMATE)]} {
   puts "with the estimate on nets without extraction:"
   report_worst_slack -max
 }
+# The last round first makes the targeted edits of flow/eco_targets.tcl: buffers in front of SRAM clock pins
+# that lead their domain by too much, and in front of SRAM inputs over their slew limit
+set final_round [info exists ::env(FLOW_ECO_FINAL)]
+if {$final_round} {
+  source flow/eco_targets.tcl
+  delay_early_sram_clocks
+  buffer_sram_input_slew
+}
+proc electrical_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+}
 repair_design
-repair_timing -setup -setup_margin 0.0 -max_utilization $place_max_utilization -verbose
+if {$final_round} {
+  set electrical_repaired [electrical_violations]
+}
+# The earlier rounds repair setup to zero slack on estimates for the nets they change, and the extraction
+# then read up to 0.03 ns less (the third round of the closing run of a05750a: +0.008 ns, then -0.022 ns
+# extracted), so the last round repairs to a margin
+set setup_margin [expr {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] ? $::env(FLOW_ECO_SETUP_MARGIN) : 0.0}]
+repair_timing -setup -setup_margin $setup_margin -max_utilization $place_max_utilization -verbose
 # Setup repair can leave a net over the limits: in the closing run of 708752c the second round's rebuffering
-# left a fanout of 9 and a 3.7 ns slew, so the limits are repaired again ahead of hold
-repair_design
+# left a fanout of 9 and a 3.7 ns slew, so the limits are repaired again ahead of hold.
+# In the last round this runs only where setup repair added a violation: on the closing run of a05750a, a
+# fourth round's second electrical repair stopped with RSZ-0074 (the global route of one net reached 1 of
+# its 2 pins) after setup repair had resized one cell.
+if {!$final_round} {
+  repair_design
+} else {
+  set electrical_after_setup [electrical_violations]
+  puts "electrical violations after the first repair $electrical_repaired,\
+    after setup repair $electrical_after_setup"
+  if {$electrical_after_setup > $electrical_repaired} {
+    repair_design
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
 detailed_placement

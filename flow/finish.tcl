@@ -3,7 +3,7 @@
 set build $::env(FLOW_BUILD)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_db $build/5_eco3.odb
+read_db $build/5_eco4.odb
 set_thread_count $::env(FLOW_THREADS)
 
 # Fill
