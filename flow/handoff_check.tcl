@@ -113,6 +113,38 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   }
   puts [format "slack %-6s %-5s %8s %8s %8s %8s  %s" {*}$row [expr {$check_failures ? "FAIL" : "PASS"}]]
 
+  # Worst slack of each interface's paths from its inputs and to its outputs, for the port-budget table of
+  # the integration notes
+  set interfaces [dict get {
+    func {link {lrx_* ltx_*} port pio_* register cfg_*}
+    shift {scan scan_* reset *_rst_n}
+  } $mode]
+  dict for {interface patterns} $interfaces {
+    set row [list $mode $corner $interface]
+    foreach {side limit} {setup max hold min} {
+      foreach direction {input output} {
+        # Clock pins are left out: they start no data path
+        set ports [lmap port [get_ports -quiet $patterns -filter "direction==$direction"] {
+          expr {[string match *_clk [get_name $port]] ? [continue] : $port}
+        }]
+        if {![llength $ports]} {
+          lappend row -
+          continue
+        }
+        set option [expr {$direction eq "input" ? "-from" : "-to"}]
+        set ends [find_timing_paths $option $ports -path_delay $limit -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+          check_fail "timing: no $side path $option the $interface ${direction}s ($patterns) in $mode"
+          lappend row -
+          continue
+        }
+        # Path ends give slack in seconds
+        lappend row [format %.3f [expr {1e9 * [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]}]]
+      }
+    }
+    puts [format "ports %-6s %-5s %-9s %8s %8s %8s %8s" {*}$row]
+  }
+
   if {$check_failures} {
     error "hand-off timing $mode $corner: $check_failures failures"
   }

@@ -2,8 +2,8 @@
 # obstruction gone from the LEF, the slow model passed off as the fast one, VSS a signal pin in the slow
 # model, a fill cell left in the netlist, a pin that matches nothing in the functional SDC and a file sourced
 # from the shift SDC. In timing/, for the read-back timing: the slow SPEF at the fast corner's capacitance
-# scale and one antenna diode gone from the netlist, against a sign-off folder with the slow functional setup
-# figure only.
+# scale, one antenna diode gone from the netlist and the register port's inputs without input delays, against
+# a sign-off folder with the slow functional setup figure only.
 
 set source $::env(CASE_SOURCE)
 set out $::env(CASE_OUT)
@@ -52,7 +52,10 @@ if {![regsub {\n\s*sg13g2_antennanp [^;]*;} $netlist {} netlist]} {
   error "no antenna diode in $source/tsu_tile.v"
 }
 write_view timing/tsu_tile.v $netlist
-write_view timing/tsu_tile_func.sdc [read_view tsu_tile_func.sdc]
+# The register port's inputs lose their input delays, so that no hold path from them is timed
+set sdc_lines [lsearch -all -inline -not -regexp [split [read_view tsu_tile_func.sdc] "\n"] \
+  {^set_input_delay .*\[get_ports \{cfg_}]
+write_view timing/tsu_tile_func.sdc [join $sdc_lines "\n"]
 set in [open $source/tsu_tile_slow.spef]
 set spef [open $timing/tsu_tile_slow.spef w]
 while {[gets $in line] >= 0} {
