@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and who worked concrete cases through it. A second reading of the plan later added the cases SR-1 to
 SR-6. Each row gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Bench runs are named by their ``+test=`` argument. The results are
-those of the clean-checkout sign-off run in runs/signoff_708752c.rst, which ran every bench run on
-the RTL and on the synthesized and final netlists.
+those of the clean-checkout sign-off run in runs/signoff_76b1d32.rst (release 1.0), which ran every
+bench run on the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ the RTL and on the synthesized and final netlists.
      - Every chain starts and ends on core or link registers.
      - CI floorplan check (chain ends on core or link registers); sign-off clocks check in shift
      - CI floorplan check passes. The clocks check's port-register item in shift passes in the
-       closing run, once the ``cfg_clk`` tree was brought to the other trees' mean arrival; the
+       closing run (0.883 ns against 1.2 at the slow corner), once the ``cfg_clk`` tree was brought to the other trees' mean arrival; the
        clean run of 632bec4 had failed it at 1.263 ns on ``cfg_clk`` registers, not on chain ends
    * - DR-13
      - A priority-200 event descriptor queued behind 31 data descriptors waits about 1,984 link
@@ -180,4 +180,4 @@ the RTL and on the synthesized and final netlists.
      - Every synchronizer input is bounded by the shorter of the two clocks' periods.
      - sign-off crossings and slack checks in ``func``
      - pass in the closing run: crossings 12 of 12 with the corrected FIFO entry, and every bounded
-       path met at the slow corner (runs/signoff_708752c.rst)
+       path met at the slow corner (runs/signoff_76b1d32.rst)

@@ -23,7 +23,7 @@ Positions are in um from the block's lower-left corner, and ``tsu_tile_pins.csv`
    * - bottom (south)
      - Metal2
      - the five clocks, the four ``*_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]`` and the 80 ``cfg_`` pins
+       ``scan_out[7:0]`` and the 84 other ``cfg_`` pins (111 pins)
      - x 1540.8 to 1646.4
    * - top (north)
      - Metal2
@@ -46,41 +46,47 @@ sg13g2_mux2_2 each) that selects ``scan_clk`` while ``test_mode`` is high. Each 
 its own tree. The ``cfg_clk`` tree carries 17 buffers at its root that bring it to the other
 trees' mean arrival, so that all port registers sit close together in ``shift``. The figures are
 the clock arrival at register and SRAM clock pins from the clock pins, on the final database of
-the closing run (runs/signoff_a05750a.rst), from ``make clock-report`` with the SPEF of each
-corner.
+the closing run of commit 76b1d32 (runs/signoff_76b1d32.rst), from ``make clock-report`` with the
+SPEF of each corner. The skew is the latest arrival less the earliest.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Sinks (registers, SRAM clock pins)
      - Slow: min / mean / max (ns)
      - Slow skew (ns)
      - Fast: min / mean / max (ns)
      - Fast skew (ns)
    * - ``core_clk``
-     - 2.006 / 2.404 / 2.651
-     - 0.645
-     - 0.855 / 1.036 / 1.153
-     - 0.298
+     - 4,537, 10
+     - 2.201 / 2.395 / 2.637
+     - 0.436
+     - 0.928 / 1.032 / 1.148
+     - 0.220
    * - ``link_clk``
-     - 2.232 / 2.497 / 2.641
-     - 0.409
-     - 0.934 / 1.073 / 1.175
-     - 0.241
+     - 3,301, 3
+     - 2.215 / 2.483 / 2.634
+     - 0.419
+     - 0.927 / 1.067 / 1.173
+     - 0.245
    * - ``port_clk``
-     - 1.377 / 1.406 / 1.507
-     - 0.130
-     - 0.579 / 0.595 / 0.654
-     - 0.074
+     - 485, 0
+     - 1.375 / 1.405 / 1.509
+     - 0.134
+     - 0.580 / 0.595 / 0.655
+     - 0.076
    * - ``cfg_clk``
-     - 2.472 / 2.476 / 2.485
-     - 0.013
-     - 1.045 / 1.050 / 1.059
-     - 0.013
+     - 110, 0
+     - 2.464 / 2.467 / 2.477
+     - 0.014
+     - 1.042 / 1.047 / 1.056
+     - 0.014
 
-``core_clk`` misses the plan's skew of 0.6 ns at the slow corner, and meets it at the fast one.
-Its earliest sink is the clock pin of local-memory bank 1, whose clock gate sits near the root of
-the tree, and its latest a scheduler register. Every insertion delay is under its target. In
+Every domain meets the plan's skew of 0.6 ns and its insertion delay target (2.7 ns for
+``core_clk`` and ``link_clk``, 3.5 ns for ``port_clk``) at both corners. The fourth ECO round
+put two ``sg13g2_buf_4`` cells in front of the clock pin of local-memory bank 1, which the placer
+had left near the root of the tree (1.995 ns before, 2.277 ns after, at the slow corner). In
 ``shift`` all four trees run from ``scan_clk`` through the same muxes, with the same insertion
 delays.
 
@@ -88,9 +94,11 @@ Port budgets
 ------------
 
 The budgets count from the mean clock arrival at each interface's port registers. The slack
-figures are the worst of the sign-off of commit 708752c (runs/signoff_708752c.rst) over all paths
-of the interface, setup at the slow corner and hold at whichever corner is worse. They were not
-read again on the closing run of a05750a.
+figures are the worst over all paths from the interface's inputs and to its outputs (clock pins
+aside), setup at the slow corner and hold at whichever corner is worse. They come from ``make
+handoff`` on the closing run of commit 76b1d32 (runs/signoff_76b1d32.rst), which times the
+hand-off netlist with its SPEF and SDC, one mode and corner per session, and writes
+``build/handoff/logs/ports.txt``. Every hold minimum is at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -105,32 +113,32 @@ read again on the closing run of a05750a.
      - func
      - 4.5
      - 4.0
-     - 3.303 / 4.767
-     - 0.211 / 0.149
+     - 2.707 / 4.795
+     - 0.215 / 0.148
    * - ``pio_``
      - func
      - 9.0
      - 10.0
-     - 8.978 / 8.466
-     - 0.062 / 0.175
+     - 8.953 / 8.491
+     - 0.053 / 0.176
    * - ``cfg_``
      - func
      - 16.0
      - 16.0
-     - 18.597 / 21.904
-     - 0.053 / 0.166
+     - 19.021 / 21.880
+     - 0.050 / 0.165
    * - ``scan_``
      - shift
      - 10.0
      - 10.0
-     - 26.279 / 26.537
-     - 0.021 / 0.300
+     - 27.320 / 26.610
+     - 0.034 / 0.315
    * - ``*_rst_n``
      - shift
      - 10.0
      - 
-     - 21.932 / 
-     - 0.245 / 
+     - 21.541 / 
+     - 0.096 / 
 
 In ``func`` the reset pins are asynchronous inputs, bounded inside the block by their
 synchronizers. Every input is driven in the SDC by an sg13g2_buf_4 and every output loads 20 fF.
@@ -144,8 +152,10 @@ TopMetal2 belongs to the chip, which may route over the whole block on it. Metal
 are obstructed over the whole outline in the abstract.
 
 The block's own static IR drop, with every TopMetal1 pin shape of a rail held at its ideal
-voltage, is 0.12% on ``VDD`` (1.41 mV) and 0.15% on ``VSS`` (1.80 mV) in the sign-off of the
-closing run (runs/signoff_a05750a.rst). The chip's grid and bumps take the rest of the 3% that the specification allows.
+voltage (108 shapes on each rail), is 0.12% on ``VDD`` (1.41 mV) and 0.15% on ``VSS`` (1.80 mV) in
+the sign-off of the closing run of commit 76b1d32 (runs/signoff_76b1d32.rst), at the power of that
+run's workload (80.52 mW at the typical corner). The chip's grid and bumps take the rest of the 3%
+that the specification allows.
 
 Metal and active fill are the chip's. The block draws none, so the kit's density rules were not
 run on it, and sign-off's DRC ran without them.
@@ -163,9 +173,74 @@ the synchronizers, so a reset pulse clears the chains.
 
 The eight chains are stitched by position after placement, with a lock-up latch
 (sg13g2_dllrq_1) wherever a chain changes clock domain. Every chain starts and ends on a
-``core_clk`` or ``link_clk`` register. The lengths and end registers of the closing run are in
-``build/flow/reports/scan_chains.rpt``; the scan shift script checks each chain end to end on the
-final netlist.
+``core_clk`` or ``link_clk`` register. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, and
+``scan_out[N]`` is the last register's output through an AND gate with ``scan_en``, so it is low
+while ``scan_en`` is low. A chain shifts one bit per ``scan_clk`` cycle and needs as many cycles as
+it has registers; the lock-up latches add no cycle. The lengths and end registers below are those
+of the closing run (runs/signoff_76b1d32.rst), as ``flow/scan_stitch.tcl`` wrote them to
+``build/flow/reports/scan_chains.rpt``; register names are the final netlist's, without the
+``$_DFF...`` suffix that synthesis gives them. The scan shift script of ``make final-checks``
+shifts a pattern through each chain end to end on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Registers
+     - Lock-up latches
+     - First register (after ``scan_in``)
+     - Last register (before ``scan_out``)
+     - Domains in order
+   * - 0
+     - 1053
+     - 2
+     - ``u_cfg_port.core_wdata[24]``
+     - ``u_tx_desc_fifo.storage[1][9]``
+     - core, port, core
+   * - 1
+     - 1054
+     - 2
+     - ``u_tx_desc_fifo.storage[3][6]``
+     - ``u_chan_switch.g_chanend[5].u_chanend.packet_dest[12]``
+     - core, port, core
+   * - 2
+     - 1055
+     - 2
+     - ``u_chan_switch.g_chanend[2].u_chanend.packet_dest[20]``
+     - ``u_chan_switch.g_chanend[4].u_chanend.fifo_storage[1][26]``
+     - core, port, core
+   * - 3
+     - 1054
+     - 2
+     - ``u_chan_switch.g_chanend[3].u_chanend.fifo_storage[3][26]``
+     - ``u_chan_switch.g_chanend[1].u_chanend.fifo_storage[0][18]``
+     - core, port, core
+   * - 4
+     - 1053
+     - 3
+     - ``u_chan_switch.g_chanend[1].u_chanend.fifo_storage[2][18]``
+     - ``u_link_tx.queue_priority[19][4]``
+     - core, port, core, link
+   * - 5
+     - 1055
+     - 2
+     - ``u_link_tx.queue_priority[18][6]``
+     - ``u_link_tx.pass_storage[80][7]``
+     - link, port, link
+   * - 6
+     - 1054
+     - 3
+     - ``u_link_tx.pass_storage[89][7]``
+     - ``u_link_tx.table_sent[4]``
+     - link, port, cfg, link
+   * - 7
+     - 1055
+     - 2
+     - ``u_link_tx.table_valid[4]``
+     - ``u_link_rx.buffer_wdata[0]``
+     - link, cfg, link
+
+The chains hold 8,433 registers and 18 lock-up latches in all.
 
 Views
 -----
@@ -319,10 +394,12 @@ cell that reaches several endpoints is divided evenly among them, so counts can 
 The slack is the class's worst hold path. The limit on the total is given in the tsu_tile
 specification, section Hold at the SRAM pins.
 
-The figures come from the final database of the closing run (runs/signoff_a05750a.rst), with
-the SPEF of each corner, as ``make final-checks`` ran it. The flow SDC leaves ``test_mode`` free,
-so paths that exist only in ``shift`` (reset pins, and crossings whose clocks meet only on
-``scan_clk``) are classed with the rest.
+The figures come from the final database of the closing run of commit 76b1d32
+(runs/signoff_76b1d32.rst), with the SPEF of each corner, as ``make final-checks`` ran it there. The
+flow SDC leaves ``test_mode`` free, so paths that exist only in ``shift`` (reset pins, and crossings
+whose clocks meet only on ``scan_clk``) are classed with the rest. The report's classes "other
+ports" and "other", and cells with no hold path through them, each came to 0 cells. The share is of
+the 1,093,431.8 um2 of standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -334,53 +411,53 @@ so paths that exist only in ``shift`` (reset pins, and crossings whose clocks me
      - Worst hold, fast (ns)
      - Worst hold, slow (ns)
    * - Macro pins
-     - 247.6
-     - 4,011.1
+     - 248.6
+     - 4,027.4
      - 0.37
-     - 0.045
-     - 0.100
+     - 0.044
+     - 0.098
    * - Reset pins
      - 3.0
      - 49.0
      - 0.00
      - 0.091
-     - 0.266
-   * - Link ports
+     - 0.265
+   * - Link ports (``lrx_``, ``ltx_``)
      - 26.0
      - 424.6
      - 0.04
-     - 0.215
-     - 0.620
+     - 0.219
+     - 0.626
    * - Port block pins (``pio_``)
      - 22.0
      - 359.3
      - 0.03
-     - 0.267
-     - 0.726
+     - 0.264
+     - 0.719
    * - Register port (``cfg_``)
      - 6.0
      - 98.0
      - 0.01
-     - 0.277
-     - 0.736
+     - 0.278
+     - 0.740
    * - Scan ports
      - 2.0
      - 32.7
      - 0.00
-     - 0.192
-     - 0.588
+     - 0.199
+     - 0.602
    * - Scan chains
      - 57.0
      - 930.1
      - 0.09
      - 0.237
-     - 0.670
+     - 0.669
    * - Domain crossings
      - 288.2
      - 4,705.8
      - 0.43
      - 0.089
-     - 0.374
+     - 0.371
    * - Same domain
      - 26.2
      - 428.4
@@ -388,12 +465,61 @@ so paths that exist only in ``shift`` (reset pins, and crossings whose clocks me
      - 0.357
      - 0.980
    * - Total
-     - 678
-     - 11,038.8
+     - 679
+     - 11,055.1
      - 1.01
      - 
      - 
 
-No cell is left without a hold path through it. The worst path of each class is printed by the
-report, for example the macro pins' ``u_chan_switch.rx_addr[8]`` to
-``u_rx_buffer.u_sram/B_ADDR[8]`` at +0.045 ns at the fast corner.
+The worst path of each class, at the fast corner, as the report prints it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Clock
+     - Start point
+     - End point
+   * - Macro pins
+     - core_clk
+     - ``u_chan_switch.rx_addr[8]``
+     - ``u_rx_buffer.u_sram/B_ADDR[8]``
+   * - Reset pins
+     - scan_clk
+     - ``cfg_rst_n``
+     - ``u_cfg_reset_sync.stage1/RESET_B``
+   * - Link ports
+     - link_clk
+     - ``lrx_check[1]``
+     - ``u_link_rx.in_check[1]/D``
+   * - Port block pins
+     - port_clk
+     - ``pio_in[10]``
+     - ``u_port_block.shift_in[90]/D``
+   * - Register port
+     - cfg_clk
+     - ``cfg_wdata[29]``
+     - ``u_cfg_port.held_wdata[29]/D``
+   * - Scan ports
+     - scan_clk
+     - ``scan_in[0]``
+     - ``u_cfg_port.core_wdata[24]/SCD``
+   * - Scan chains
+     - core_clk
+     - ``u_core_pipe.u_thread_sched.gen_context[2].pc_q[4]``
+     - ``u_core_pipe.u_thread_sched.gen_context[0].pc_q[4]/SCD``
+   * - Domain crossings
+     - scan_clk
+     - ``u_port_block.snapshot_port[2][18]``
+     - ``u_port_block.snapshot_core[50]/D``
+   * - Same domain
+     - link_clk
+     - ``u_link_rx.pass_priority[5]``
+     - ``u_link_tx.arrival_priority[5]/D``
+
+The same paths are the worst at the slow corner. Register names are given without the ``$_DFF...``
+suffix of the netlist.
+
+No cell is left without a hold path through it. ``tests/cases/hold_report_sram_delays.tcl`` puts
+eight more delay cells in front of every SRAM address, data and mask pin, which takes the total far
+over its limit, and ``make checks-cases`` requires the report to fail on that database.

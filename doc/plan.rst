@@ -490,7 +490,11 @@ a time, until it leads by no more; the clock taps of the tree stage only ever mo
 earlier, and the placer had left local memory bank 1's gate near the root of the tree, 0.645 ns
 ahead of the latest register in that run. An SRAM input over its slew limit gets a buffer just
 outside the halo; that run had one, behind 0.157 ns of wire, which the resizer found and left as it
-was.
+was. In the closing run of 76b1d32 (runs/signoff_76b1d32.rst) the round put two buffers in front of
+that bank's clock pin (1.995 to 2.277 ns, against a latest register at 2.637 ns) and one in front of
+``u_core_pipe.u_regfile_0.u_sram/A_ADDR[1]`` (0.716 to 0.083 ns of slew), and upsized one cell to
+the setup margin; sign-off then read +0.051 ns of setup, no electrical miss, and a ``core_clk``
+skew of 0.436 ns at the slow corner.
 
 The flow also holds every net to 1 ns of slew, where Liberty allows 2.5 ns at the slow corner. A slow
 edge costs twice: in the driving gate's delay, and in the capturing register's setup time, which was

@@ -197,3 +197,11 @@ modules and 19 of 20 in control logic, with one proved equivalent. Survivors 4, 
 listed for the reasons in the table above. The after-grant test passes under mutant 103 as it does
 on the RTL. Read from the RTL, not run: the longer close that the mutant causes and the cancelled
 reads leave ``link_tx`` in the same state.
+
+Closing run of 76b1d32
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run of ``make signoff`` on commit 76b1d32 (runs/signoff_76b1d32.rst) and the release run
+on its build (runs/release_1_0.rst) each drew the same mutants and gave 28 of 30 over all modules
+and 19 of 20 in control logic, with one proved equivalent. The survivors are 4, 17 and 103, for the
+reasons in the table above; no test was added for them after commit ab8fd6d.

@@ -208,6 +208,19 @@ named in the first column.
      - 0 (density rules not run)
      - 1,093,323
      - 53.00% at the floorplan
+   * - :doc:`signoff_76b1d32`
+     - 76b1d32 (clean clone, ``make signoff`` unchanged; release 1.0, :doc:`release_1_0`)
+     - routed, four ECO rounds, GDS, sign-off run and release run
+     - +0.09 / 0 (sign-off: +0.051, at ``link_clk``)
+     - +0.05 / 0
+     - +8.49 / 0
+     - +18.41 / 0
+     - 15.82 (sign-off: 15.818)
+     - +0.03 (sign-off: +0.029, func and shift fast corner)
+     - 0 (extra iterations)
+     - 0 (density rules not run)
+     - 1,093,432
+     - 53.00% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
@@ -215,7 +228,7 @@ The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off r
 :doc:`parasitics_correlation` the flow's estimated against extracted wire capacitance, and
 :doc:`route_electrical` the electrical repair at global route, judged there in a side folder.
 :doc:`timing_correlation` compares the flow's timing with sign-off's on one database. The picture
-``routed.png`` is the final layout of the closing run signoff_a05750a, with supply straps hidden,
+``routed.png`` is the final layout of the closing run signoff_76b1d32, with supply straps hidden,
 as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows the placed ``link_tx`` of run
 signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249.
 

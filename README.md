@@ -10,36 +10,35 @@ the route table, vectors and memory. The tile is laid out flat with nine SRAMs.
 
 ![Routed tile of the closing run](runs/routed.png)
 
-The design is **not signed off**. The closing run, on a clean clone moved forward to commit a05750a
-for its flow and fb60ba9 for its sign-off (runs/signoff_a05750a.rst), reached the GDS and a complete
-sign-off report: SIGNOFF OPEN, with 26 checks passed, slack and electrical open under their rows in
-`signoff/pending`, and none failed. Routing, DRC (density rules not run), LVS, antenna, IR drop and
-gate-level simulation are clean, hold is met at every corner in both modes, the clock-pin slew and
-port skew limits are met, and the hand-off views read back to sign-off's slack in every mode and
-corner. Still open, in `signoff/pending`: setup at the slow corner, -0.022 ns at one endpoint, the
-slew at one SRAM address pin, and the own clock report's `core_clk` skew of 0.645 ns against 0.6.
-`signoff` is the project's sign-off tool, and only SIGNOFF PASS from it is a sign-off.
+The design is **signed off**. `make signoff` on a clean clone of commit 76b1d32 in an empty build
+folder built every stage to the GDS, with four ECO rounds on the routed database, and its sign-off
+run gave **SIGNOFF PASS**, with `signoff/pending` empty (runs/signoff_76b1d32.rst). `signoff run
+signoff/tsu_tile.toml --release` on the same build also gave SIGNOFF PASS: 30 checks passed, and
+frozen, rebuilt, levels and faults had nothing to judge (runs/release_1_0.rst). The own checks on
+the final views pass at both corners, and the hand-off views read back to sign-off's worst slack in
+every mode and corner. `signoff` is the project's sign-off tool, and only SIGNOFF PASS from it is
+a sign-off.
 
 ## Targets and measured results
 
-Figures marked "routed" come from the closing run of commit a05750a (runs/signoff_a05750a.rst):
-its sign-off report and `make final-checks` on its final views.
+Every figure comes from the closing run of commit 76b1d32 (runs/signoff_76b1d32.rst): its sign-off
+report, the release run on its build, and `make final-checks` on its final views.
 
 | Target | Bound | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Instructions per 1000 core cycles, eight threads ready | at least 1000 | 1000 | sign-off `goals`, runs/signoff_a05750a.rst, a05750a |
+| Instructions per 1000 core cycles, eight threads ready | at least 1000 | 1000 | sign-off `goals`, runs/signoff_76b1d32.rst, 76b1d32 |
 | Link receive, bytes per 1000 link cycles | at least 1000 | 1000 | the same |
 | Link transmit, bytes per 1000 link cycles | at least 1000 | 1000 | the same |
 | Pass-through latency, link cycles | at most 9 | 7 | the same |
-| Setup, slow corner, func and shift | met | routed: func -0.022 ns (1 of 17,693 endpoints, `u_chan_switch.io_rdata[7]`), shift met (+15.80 ns) | sign-off `slack`, runs/signoff_a05750a.rst, a05750a |
-| Hold, slow and fast corners, both modes | met | routed: met, worst +0.026 ns (func, fast corner), +0.032 ns in shift | the same |
-| Hold buffers and delay cells | under 8% of cell area | routed: 1.01% (678 cells, 11,039 um2) | `make hold-report` in `make final-checks`, runs/signoff_a05750a.rst |
-| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | routed, slow: core_clk 0.645 (missed), link_clk 0.409, port_clk 0.130, cfg_clk 0.013 ns; fast: at most 0.298 ns | `make clock-report` in `make final-checks`, runs/signoff_a05750a.rst |
-| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.651, link_clk 2.641, port_clk 1.507 ns | the same |
-| Static IR drop per rail | under 3% | routed: VDD 0.12% (1.41 mV), VSS 0.15% (1.80 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/signoff_a05750a.rst |
-| Power | reported | routed: 80.52 mW | sign-off `power`, the same |
-| Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.68 x 1307.88 um) | sign-off `goals`, the same |
-| Cells (planned about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, about 42% over the plan | sign-off `size`, runs/signoff_a05750a.rst; runs/cell_count.rst |
+| Setup, slow corner, func and shift | met | routed: func +0.051 ns (`u_link_tx.search_slot[1]`), shift +15.818 ns | sign-off `slack`, runs/signoff_76b1d32.rst, 76b1d32 |
+| Hold, every corner, both modes | met | routed: worst +0.029 ns (func and shift, fast corner, a scan-chain path) | the same |
+| Hold buffers and delay cells | under 8% of cell area | routed: 1.01% (679 cells, 11,055 um2) | `make hold-report` in `make final-checks`, runs/signoff_76b1d32.rst |
+| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | routed, slow: core_clk 0.436, link_clk 0.419, port_clk 0.134, cfg_clk 0.014 ns; fast: at most 0.245 ns | `make clock-report` in `make final-checks`, runs/signoff_76b1d32.rst |
+| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.637, link_clk 2.634, port_clk 1.509 ns | the same |
+| Static IR drop per rail | under 3% | routed: VDD 0.12% (1.41 mV), VSS 0.15% (1.80 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/signoff_76b1d32.rst |
+| Power | reported | routed: 80.52 mW (typical corner, the workload run) | sign-off `power`, the same |
+| Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.20 x 1307.88 um, from the final DEF) | sign-off `goals`, the same |
+| Cells (planned about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, about 42% over the plan | sign-off `size`, runs/signoff_76b1d32.rst; runs/cell_count.rst |
 
 ## What is closed and what is open
 
@@ -51,46 +50,44 @@ Closed:
   and four bad-rule variants, each caught). Their five counterexamples are bench cases.
 - The full RTL at `NUM_CHANENDS` = 8, frozen at the content of commit c95d6ed with one change since:
   a fault in `link_tx` that a new reset test found, fixed in commit ab8fd6d (runs/rtl_freeze.rst).
-  Every bench run passes on the RTL, the synthesized netlist and the final netlist. Coverage is
+  All twelve bench runs pass on the RTL, the synthesized netlist and the final netlist. Coverage is
   100% of lines and branches with one unreachable case default excluded. Mutants: 28 of 30 over
   all modules and 19 of 20 in control logic.
-- Constraints for `func` and `shift`; sign-off's sdc, constrained, exceptions, corners and
-  crossings checks pass on the routed tile.
-- The flow's timing matches sign-off's: the routed and ECO stages extract as sign-off does and
-  scale the capacitance by corner (runs/timing_correlation.rst). In the closing run the flow read
-  -0.020 ns where sign-off read -0.022 ns, on the same endpoint.
-- The flow from synthesis to GDS in `make`, with three ECO rounds on the routed database, and
-  `make signoff` and `make handoff`. On the closing run's tile sign-off's placement, grid, macros,
-  power, IR drop, equivalence, structure, routing, DRC (density aside), LVS, antenna, parasitics,
-  rtl, clocks and gate-level checks pass, and hold is met at every corner.
-- The clock-pin slew at the typical corner, which the closing run of 708752c missed at 2 pins: the
-  registers that the tree builder leaves on trunk nets now get a leaf buffer of their own.
-- `make handoff` writes and reads back every hand-off view, and the SPEFs carry sign-off's corner
-  scaling. The final netlist keeps the antenna diodes, and timed again from the hand-off netlist,
-  SPEF and SDC, every mode and corner equals sign-off's worst setup and hold slack
-  to the picosecond.
-- The own checks on the routed tile pass except the slow-corner clock report: the four-state reset
-  check, the scan shift simulation through all eight chains, hold cells at 1.01%, and
-  utilization at the floorplan of 53.00%. Each script fails on its bad input in `tests/cases`.
+- Timing in `func` and `shift` at the slow, typical and fast corners, the electrical limits, the
+  clock trees, constraints, crossings, DRC (density rules aside), LVS, antenna, routing and IR drop,
+  all in one sign-off run on the tile from a clean checkout.
+- The flow from synthesis to GDS in `make`, with four ECO rounds on the routed database, and
+  `make signoff` and `make handoff`. The flow's timing matches sign-off's: the routed and ECO
+  stages extract as sign-off does and scale the capacitance by corner (runs/timing_correlation.rst).
+- `make handoff` writes and reads back every hand-off view: timed again from the hand-off netlist,
+  SPEF and SDC, every mode and corner gives sign-off's worst setup and hold slack.
+- The own checks on the routed tile: the four-state reset check, the scan shift simulation through
+  all eight chains, hold cells at 1.01%, the clock report at both corners, and utilization at the
+  floorplan of 53.00%. Each script fails on its bad input in `tests/cases`.
 
-Open (each with its figure in `signoff/pending`):
+Open, or not checked:
 
-- Setup at the slow corner: -0.022 ns at one endpoint, `u_chan_switch.io_rdata[7]` (from -0.563
-  ns in the closing run of 708752c and -2.20 ns in the clean run of 632bec4). The I/O read from
-  the pipeline to the channel switch crosses the die on two chains of wire buffers. A fourth ECO
-  round stopped with RSZ-0074 (runs/signoff_a05750a.rst).
-- Electrical: the slew at `u_core_pipe.u_regfile_0.u_sram/A_ADDR[1]`, 0.715 ns against 0.595 at
-  the slow corner and 0.483 against 0.476 at the typical one, behind a wire buffer on a 282 fF
-  net. Capacitance and fanout pass (from 5 slew, 1 capacitance and 1 fanout pin).
-- The own clock report's `core_clk` skew at the slow corner, 0.645 ns against 0.6, set by local
-  memory bank 1, whose clock gate the placer left near the root of the tree. The SRAM clock taps
-  only ever move a gate earlier.
 - DRC density rules are not switched on in `signoff/tsu_tile.toml`, because the block draws no
-  metal or active fill; fill is the chip's (doc/integration.rst).
+  metal or active fill; fill is the chip's (doc/integration.rst). The release run's DRC left out
+  the kit's extra rules, as the sign-off command does for a release of over 10,000 cells; the
+  clean run's own sign-off ran them (runs/signoff_76b1d32.rst).
 - The cell count is about 42% over the planned 31,000 at the smallest channel-end count
-  (runs/cell_count.rst). Three mutants survive (runs/mutants.rst).
-- No release: `signoff run --release` was not run and there is no v1.0 tag, because the design is
-  not signed off.
+  (runs/cell_count.rst).
+- Three mutants survive (runs/mutants.rst): 4, whose extra clock edges reach only an idle memory
+  (run, not proved); 17, a reset synchronizer's release two `port_clk` cycles early, for which the
+  specification states no latency; and 103, whose longer close of the transmit crossing the
+  reset tests did not tell apart from the RTL.
+
+## Release 1.0
+
+Release 1.0 is the tile of the closing run of commit 76b1d32, tagged `v1.0` on the commit that
+records it, which changes only records and documents against 76b1d32 (runs/release_1_0.rst).
+Delivered: the RTL and testbench, the constraints of both modes, the flow scripts, and the hand-off
+views that `make handoff` writes (GDS, netlist with scan, abstract LEF, pin order, Liberty at the
+slow and fast corners, SPEF at each corner and SDC for each mode), with doc/integration.rst.
+Checked by: `make signoff` from a clean checkout (SIGNOFF PASS) and `signoff run --release` on its
+build (SIGNOFF PASS). Open: the surviving mutants, the cell count over its plan, and the density
+rules, as listed above.
 
 ## Building
 
@@ -101,7 +98,7 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | Command | What it does |
 | --- | --- |
 | `make` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make cts`, `make route`, `make eco`, `make finish` | clock trees, global and detailed routing, the timing ECO on the routed database, fill and the GDS |
+| `make cts`, `make route`, `make eco`, `make finish` | clock trees, global and detailed routing, the four ECO rounds on the routed database, fill and the GDS |
 | `make signoff` | every stage to the GDS, then `signoff run` on all checks with `--record`, our own checks on the final views, and the hand-off views |
 | `make handoff` | GDS, netlist, abstract LEF, pin order, SPEF, Liberty per corner and SDC per mode in `build/handoff/` (doc/integration.rst) |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
@@ -124,4 +121,6 @@ check, and ends with a line `ci: N passed, N failed`.
 - `doc/interface.rst`: what the pins, the register port and software see.
 - `doc/protocol.rst`: the packet-buffer crossings and their model-checked rules.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
+- `doc/integration.rst`: pins, clocks, port budgets, supplies, test protocol, hand-off views and
+  the hold-cell split, for the chip team.
 - `runs/`: the run table (`runs/runs.rst`) and a record of each run that decided something.
