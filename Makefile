@@ -55,6 +55,6 @@ signoff: finish
 
 final-checks:
 	status=0; \
-	for check in checks checks-cases check-floorplan; do \
+	for check in checks checks-cases check-floorplan route-cases; do \
 	  $(MAKE) --no-print-directory -k $$check $(FINAL_CHECKS) || { status=1; echo "final check $$check: FAIL"; }; \
 	done; exit $$status

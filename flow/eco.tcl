@@ -6,6 +6,7 @@ set from $::env(FLOW_ECO_FROM)
 set to $::env(FLOW_ECO_TO)
 source flow/settings.tcl
 source flow/constraints.tcl
+source flow/route_incremental.tcl
 
 read_db $build/$from.odb
 source flow/corners.tcl
@@ -72,16 +73,21 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -start_incremental -allow_congestion
 # Nets that repair adds or changes have no extraction, and without an estimate the resizer took them for bare
 # pins: in the first round of the closing run of 1dcdbe3 it put a sg13g2_buf_1 on a 256 fF net (1.1 ns), and
-# setup went from -0.20 to -0.77 ns once extracted. With FLOW_ECO_ESTIMATE set, every net gets the
+# setup went from -0.20 to -0.77 ns once extracted. In the clean rebuild of release 1.0 the first round, which
+# then ran without an estimate, took setup from -0.05 to -0.50 ns. So in every round each net gets the
 # placement estimate, and the extraction is then read again over the nets it covers, so that only new and
 # changed nets keep the estimate. The global route's estimate would serve better, but the incremental route
 # of a routed database misses pins, and repair_design stopped on such a net (RSZ-0074).
-if {[info exists ::env(FLOW_ECO_ESTIMATE)]} {
-  estimate_parasitics -placement
-  read_spef -corner slow $build/reports/${from}_func_slow.spef
-  read_spef -corner fast $build/reports/${from}_func_fast.spef
-  puts "with the estimate on nets without extraction:"
-  report_worst_slack -max
+estimate_parasitics -placement
+read_spef -corner slow $build/reports/${from}_func_slow.spef
+read_spef -corner fast $build/reports/${from}_func_fast.spef
+puts "with the estimate on nets without extraction:"
+report_worst_slack -max
+
+# Cells before the edits, by name: master and location
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 # The last round first makes the targeted edits of flow/eco_targets.tcl: buffers in front of SRAM clock pins
 # that lead their domain by too much, and in front of SRAM inputs over their slew limit
@@ -122,8 +128,56 @@ if {!$final_round} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
+
+# Legalization of the edits alone
+# Every cell that the repairs neither added nor resized is locked while the detailed placer runs, so that only
+# new and resized cells move. In the clean rebuild of release 1.0 the third round's detailed placement moved
+# cells that repair had not touched (681 um in all, up to 21 um), which ripped up 224 nets against 15 in the
+# release run, and the incremental route that followed ended congested.
+set locked {}
+set movable 0
+set before_legalization [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set before_legalization $name [$inst getLocation]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr movable
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved_unchanged 0
+set moved 0
+set moved_total 0.0
+set moved_max 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [dict get $before_legalization $name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {$x0 == $x1 && $y0 == $y1} continue
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    incr moved_unchanged
+  } else {
+    incr moved
+    set moved_total [expr {$moved_total + $distance}]
+    set moved_max [expr {max($moved_max, $distance)}]
+  }
+}
+puts [format "ECO: %d new or resized cells legalized; %d of them moved, %.1f um in all, up to %.1f um;\
+  %d unchanged cells moved" $movable $moved $moved_total $moved_max $moved_unchanged]
+if {$moved_unchanged > 0} {
+  write_db $build/${to}_failed.odb
+  error "ECO: legalization moved $moved_unchanged cells that the repairs did not touch"
+}
 
 # Wires of changed nets
 set changed 0
@@ -137,7 +191,7 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "ECO: $changed nets new or changed"
-global_route -end_incremental -allow_congestion
+end_incremental_route $to "ECO incremental global route"
 
 # Detailed route and antennas
 # The rerouted nets can break the antenna rule again, so they get one more round of diodes, as in
@@ -158,8 +212,16 @@ set antenna_nets [check_antennas]
 if {![string is integer -strict $antenna_nets]} {
   error "check_antennas gave no count of violating nets"
 }
+# The diodes' nets are routed again by the antenna repair's own incremental global route, which starts from
+# the guides that the checked route above left; its output is read for the router's congestion warning too.
 if {$antenna_nets > 0} {
+  utl::teeStringBegin
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  set antenna_log [utl::teeStringEnd]
+  if {[regexp {GRT-0115} $antenna_log]} {
+    write_db $build/${to}_failed.odb
+    error "ECO antenna repair: its incremental global route ended congested (GRT-0115)"
+  }
   global_connect
   set violations [route_eco]
 }

@@ -4,6 +4,7 @@ set build $::env(FLOW_BUILD)
 set sdc $::env(FLOW_SDC)
 source flow/settings.tcl
 source flow/constraints.tcl
+source flow/route_incremental.tcl
 
 read_db $build/4_cts.odb
 source flow/corners.tcl
@@ -62,7 +63,7 @@ report_check_types -max_slew -max_capacitance -max_fanout
 repair_design
 global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -allow_congestion
+end_incremental_route 5_1_global "global route after electrical repair" 1
 global_connect
 estimate_parasitics -global_routing
 puts "after electrical repair:"
@@ -80,7 +81,7 @@ source flow/buffer_chains.tcl
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_utilization -verbose
 global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -allow_congestion
+end_incremental_route 5_1_global "global route after timing repair" 1
 global_connect
 estimate_parasitics -global_routing
 puts "after timing repair:"
@@ -90,7 +91,13 @@ report_worst_slack -min
 report_tns
 
 # Antenna repair
+utl::teeStringBegin
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+set antenna_log [utl::teeStringEnd]
+if {[regexp {GRT-0115} $antenna_log]} {
+  write_db $build/5_1_global_failed.odb
+  error "global route antenna repair: its incremental global route ended congested (GRT-0115)"
+}
 global_connect
 check_antennas
 

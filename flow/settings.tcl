@@ -33,6 +33,9 @@ set place_max_utilization 70
 
 # Clock tree and repair
 set cts_setup_margin 0.1
-set route_setup_margin 0.05
+# Setup repair at global route aims this far above zero. On the release-1.0 build the extraction of the routed
+# database read the endpoints within 1 ns of failing up to 0.54 ns worse than the global route's estimate,
+# and 0.27 ns worse at the first percentile (the plan's section on margins by stage).
+set route_setup_margin 0.3
 set hold_margin 0.05
 set eco_hold_margin 0.02

@@ -1,0 +1,57 @@
+# Incremental global route that stops on congestion
+#
+# The router ends an incremental route with -allow_congestion so that it always saves its guides, and the
+# stage then reads the router's own final congestion report and stops on any overflow. Without this, the
+# third ECO round of a clean rebuild of release 1.0 went on from a congested incremental route: its first
+# detailed route passed, and the reroute after two antenna diodes refused the guides (DRT-0352).
+# A stage that stops writes its database as STAGE_failed.odb, so that make never takes it for a finished one.
+
+# Overflow of the router's final congestion report in LOG, as {horizontal vertical total}
+proc route_overflow {log what} {
+  set final_at [string last "Final congestion report" $log]
+  if {$final_at < 0 || ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} \
+    [string range $log $final_at end] -> overflow_h overflow_v overflow]} {
+    error "$what: no final congestion report in the router's output"
+  }
+  return [list $overflow_h $overflow_v $overflow]
+}
+
+# Ends an incremental route begun with global_route -start_incremental -allow_congestion. Before detailed
+# routing (MEND set), a congested incremental route is mended by routing every net again from the start, and
+# the stage stops only if that route overflows too. On a routed database nothing is mended: a full global
+# route would give every routed net new guides, so the stage stops.
+proc end_incremental_route {stage what {mend 0}} {
+  global build
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose
+  set log [utl::teeStringEnd]
+  if {![regexp {GRT-0009\] rerouting (\d+) nets} $log -> rerouted]} {
+    # Nothing was dirty: the router printed no report
+    if {[regexp {GRT-0115} $log]} {
+      write_db $build/${stage}_failed.odb
+      error "$what: the incremental global route ended congested (GRT-0115) without a report"
+    }
+    puts "$what: no net to reroute"
+    return 0
+  }
+  lassign [route_overflow $log $what] overflow_h overflow_v overflow
+  puts "$what: $rerouted nets rerouted, overflow $overflow"
+  if {($overflow > 0 || [regexp {GRT-0115} $log]) && $mend} {
+    global route_layer_adjustments
+    puts "$what: overflow $overflow after the incremental route, so every net is routed again"
+    foreach {layer adjustment} $route_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    utl::teeStringBegin
+    global_route -allow_congestion -verbose
+    set log [utl::teeStringEnd]
+    lassign [route_overflow $log $what] overflow_h overflow_v overflow
+    puts "$what: overflow $overflow after routing every net again"
+  }
+  if {$overflow > 0 || [regexp {GRT-0115} $log]} {
+    write_db $build/${stage}_failed.odb
+    error "$what: the incremental global route ended congested, overflow $overflow\
+      ($overflow_h horizontal, $overflow_v vertical); detailed routing would not start on these guides"
+  }
+  return $rerouted
+}
