@@ -141,6 +141,33 @@ one domain alone has these effects.
 After a reset is released, the first access to the domain is served normally, including one in
 the first cycle after the release; crossings reopen a few cycles later on both sides together.
 
+Each reset pin passes a two-flop synchronizer on its domain's clock, so the domain leaves reset on
+the second rising edge of that clock after the pin rises. The release latency in the table below
+is counted from the rising edge of the reset pin to the first transfer the domain takes, in rising
+edges of the clock on which that transfer shows, with the clocks at the frequencies given under
+Pins. Edge 1 is the first rising edge after the pin. After a core or link reset every thread is
+halted and the link is disabled, so the first transfer of those two domains is a register-port
+access. Where a range is given, the phase of the pin against the clocks decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - First transfer
+     - Latency
+   * - ``core_rst_n``
+     - A register-port write to ``LMEM`` with ``cfg_req`` high at edge 1
+     - ``cfg_ack`` rises on ``cfg_clk`` edge 8, 9 or 10
+   * - ``link_rst_n``
+     - A register-port write to ``ROUTE`` with ``cfg_req`` high at edge 1
+     - ``cfg_ack`` rises on ``cfg_clk`` edge 9 or 10
+   * - ``port_rst_n``
+     - A thread's write to ``PORT_OUT`` that waited through the reset, while no other thread runs
+     - ``pio_out`` shows the value from ``port_clk`` edge 12
+   * - ``cfg_rst_n``
+     - A register-port read of ``LMEM`` held on the pins through the reset, while no thread runs
+     - ``cfg_ack`` rises on ``cfg_clk`` edge 10
+
 Register port
 -------------
 

@@ -57,6 +57,12 @@ Units
      - cfg
      - Register-port handshake and its crossings into the core and link domains
 
+The first synthesis of the whole RTL at ``NUM_CHANENDS`` = 8, the smallest setting, gave about
+44,000 logic cells (buffers and ties left out), against about 31,000 in the first plan. The pass-through
+FIFO and local descriptor table of ``link_tx`` and the channel ends came out larger than their first
+estimates (runs/cell_count.rst). The planned size is therefore about 44,000 logic cells at
+``NUM_CHANENDS`` = 8.
+
 Every SRAM, clock gate, clock mux, synchronizer, reset synchronizer and crossing FIFO is used
 through a wrapper (``sram_lmem``, ``sram_regfile``, ``sram_packet``, ``sram_route``,
 ``clock_gate``, ``clock_mux``, ``sync_bits``, ``reset_sync``, ``async_fifo``).
@@ -502,3 +508,41 @@ edge costs twice: in the driving gate's delay, and in the capturing register's s
 run's worst paths ended in one-size gates (``sg13g2_a221oi_1``, ``sg13g2_nand4_1``) on long
 single-load nets, which the routed ECO could neither size nor buffer. Repair at placement and
 global route buffers such nets while the cells can still move. The mode SDCs keep Liberty's limits.
+
+Repeatability
+-------------
+
+The flow runs every stage at a fixed thread count (6 up to placement, 8 from the clock tree on), so
+that a stage given the same input repeats. We compared databases by their DEF sections (component
+placement, nets with their wires, special nets and pins) with ``scripts/db_digest.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Compared
+     - Result
+   * - floorplan
+     - the release-1.0 build of 76b1d32 against the build of 739ba40, each from a clean clone
+     - identical
+   * - placement
+     - the same two builds
+     - identical connectivity and positions; two wire buffers (``wire11479`` and ``wire12416``,
+       adjacent rows) mirrored the other way round
+   * - mirroring alone
+     - ``optimize_mirroring`` run three times on one placed database
+     - identical
+   * - detailed route
+     - the release-1.0 global-route database routed again at 12 threads, against the release
+       build's own route
+     - identical, 4,968,296.6 um of wire and 486,993 vias in both, every router iteration with the
+       same violation count
+
+So the detailed router repeats exactly from one global-route database at one thread count, and
+the placement can part by a cell's orientation between two runs from one synthesized netlist.
+That is enough for the routed results to differ. The clean rebuild of release 1.0 agreed with the
+release build through global route to two decimals and parted at the detailed route
+(runs/rebuild_4e88351.rst). The flow is therefore designed to meet timing with margin rather than
+to repeat one closure. Each stage repairs setup to the margin that the next stage's deltas call for
+(below), every incremental global route reads its overflow, and the ECO rounds move only the cells
+that they add or resize.

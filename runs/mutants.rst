@@ -205,3 +205,71 @@ The sign-off run of ``make signoff`` on commit 76b1d32 (runs/signoff_76b1d32.rst
 on its build (runs/release_1_0.rst) each drew the same mutants and gave 28 of 30 over all modules
 and 19 of 20 in control logic, with one proved equivalent. The survivors are 4, 17 and 103, for the
 reasons in the table above; no test was added for them after commit ab8fd6d.
+
+Mutant 17 after the release latencies were specified
+----------------------------------------------------
+
+The specification (Interface of tsu_tile, section Clocks, resets and modes) now gives the release
+latency of every domain, counted in rising edges from the reset pin to the first transfer the domain
+takes. The numbers are read from the RTL. Each pin passes a two-flop synchronizer, and the domain's
+side of the crossing that carries its first transfer then reopens after a second two-flop
+synchronizer and one register, on the fifth edge of its own clock. A port write that waited through
+the reset still has to wait for the core to see the reopen, replay the store and send it across the
+staged handshake, so it shows on ``pio_out`` from ``port_clk`` edge 12. The core and link take their
+first transfer from the register port, because their resets halt every thread and disable the link,
+so their rows and the register port's are counted on ``cfg_ack`` in ``cfg_clk`` edges.
+
+Before the rows were written, the unchanged ``reset_port`` run was repeated from a scratch copy of
+the test that took the pin offset as a plusarg (not kept in the project): seeds 1 to 40 at each of nine
+offsets, with the pin 0.4 to 39.6 ns before the ``cfg_clk`` edge (half that before the ``port_clk``
+edge). All 360 runs gave core 8 to 10, link 9 or 10, register port 10 and port 12. The bench's own
+offset of 0.4 ns gave core 9 or 10 only, so edge 8 was seen in the scratch runs alone.
+
+``test_release_latency`` in ``reset_port`` now fails a run whose latency is outside the
+specified window, and still prints each one. The bench, ``signoff run signoff/tsu_tile.toml -j 3
+--only lock,design,bench`` with an output folder of its own::
+
+  PASS  bench        19 of 19 items passed, 80 s
+
+The mutant check, ``signoff run signoff/tsu_tile.toml -j 3 --only lock,design,bench,mutants`` with an
+output folder of its own, with the two draw lines taken from its report::
+
+  PASS  bench        19 of 19 items passed, 154 s
+  PASS  mutants      2 of 2 items passed, 551 s
+    all:     96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Mutant 17 (``test_mode`` stuck at 1 in the port domain's reset synchronizer) is now caught by
+``reset_port``. Its run was repeated with the check's own bench and ``+signoff_mutant=17``::
+
+  [40551000] release latency, port: waiting write shown on pio_out from port_clk cycle 10 after the release
+  [40551000] check failed: port: first transfer on edge 10 after the release, expected 12
+  BENCH FAIL reset_port: port: first transfer on edge 10 after the release, expected 12 (1 checks failed)
+
+The same bench without a mutant prints port cycle 12 and ends with ``BENCH PASS``. The core, link
+and register-port latencies are 9, 9 and 10 under the mutant, as on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw or mutant
+     - Before
+     - Now
+   * - all
+     - 28 of 30 caught
+     - 29 of 30 caught
+   * - control
+     - 19 of 20 caught, 1 equivalent
+     - 19 of 20 caught, 1 equivalent
+   * - 4
+     - survived
+     - survived
+   * - 17
+     - survived
+     - caught (``reset_port``)
+   * - 103
+     - survived
+     - survived
+
+Coverage and the gate-level runs were not repeated. The latencies hold at the clock frequencies
+of the specification only, and the port row assumes that no other thread runs.

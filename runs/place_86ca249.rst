@@ -1,7 +1,7 @@
 Placement with timing repair, commit 86ca249
 ============================================
 
-This is the run that reaches the milestone at placement. The RTL has all four restructurings (EX
+This is the run that meets the specification's placement bound of 5% of the period. The RTL has all four restructurings (EX
 stage and wakeup pick, staged I/O writes, channel-end decisions, the east output's local choice
 and FIFO read). The flow is the one in the repository: the power grid with Metal5 across the rows,
 tracks on the cells' grid, global placement without routability rounds, scan stitching, crossing
@@ -19,7 +19,7 @@ Timing
    * - Group (slow corner)
      - WNS (ns)
      - TNS (ns)
-     - Limit from the milestone (ns)
+     - Specification's bound, 5% of the period (ns)
    * - core_clk, func
      - -0.27
      - -1.71

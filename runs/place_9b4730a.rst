@@ -55,7 +55,7 @@ read. It took about ten minutes from synthesis to the timing reports on 6 thread
      - 0
      - 16,857
 
-Both clocks are within the milestone's bound (5% of the period: -0.43 ns on core_clk, -0.50 ns
+Both clocks are within the specification's bound of 5% of the period (-0.43 ns on core_clk, -0.50 ns
 on link_clk). The failing core_clk endpoints are the local-memory output registers, whose
 load-after-read mux follows the macro's 6.81 ns clock-to-output::
 

@@ -32,6 +32,6 @@ register's data input is timed from nothing. With the enable, the mux's select c
 clocked register and the endpoint is constrained.
 
 We reverted the change, so the placed design is back at the 86ca249 figures, within the
-milestone's bound of -0.43 ns. Taking the 0.25 ns back needs the shift constraints to treat the
-stopped macros' outputs (for example a case value or a disabled arc on the stopped clock gates,
+specification's bound of 5% of the period (-0.43 ns). Taking the 0.25 ns back needs the shift
+constraints to treat the stopped macros' outputs (for example a case value or a disabled arc on the stopped clock gates,
 with its reason), which belongs with the clock-tree work.

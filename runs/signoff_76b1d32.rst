@@ -85,12 +85,13 @@ Sign-off
 --------
 
 ``signoff run signoff/tsu_tile.toml -j 8 --record --out build/signoff/tsu_tile``, as ``make
-signoff`` started it at 15:07, printed (notes left out)::
+signoff`` started it at 15:07, printed the lines below (notes left out). The lock line, which named
+a folder outside the project, is given in words: lock was not applicable, because the clone's
+folder held no locked limits beside it, so nothing was compared::
 
   signoff 1.6d: tsu_tile (block, ihp-sg13g2); logs in build/signoff/tsu_tile
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  design       14 of 14 items passed, 3 s
   PASS  size         2 of 2 items passed, 19 s
   PASS  structure    7 of 7 items passed, 47 s

@@ -33,10 +33,10 @@ def main(path):
             if current:
                 sections[current][0].update(line.encode())
                 sections[current][1] += 1
-            if current == "NETS":
+            if current == "NETS" and re.search(r"(^\s*NEW\s|\+ (ROUTED|FIXED|COVER)\s)", line):
                 # A routed segment: ( x y [ext] ) ( x|* y|* [ext] ) [VIA]; a patch's RECT ( ... ) is no wire
                 body = re.sub(r"RECT\s*\([^)]*\)", "", line).replace(";", " ")
-                points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", body)
+                points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", body)
                 previous = None
                 for x, y in points:
                     if previous is not None:

@@ -1158,11 +1158,17 @@
     while (cfg_ack !== 1'b0 && cfg_cycle - begun < 100);
   endtask
 
-  // Release latency of each domain, counted from the rising reset pin to the
-  // first transfer that the domain takes. The core and the link must take a
-  // register-port access raised in the first cfg_clk cycle after their
-  // release. No latency is specified for the port or the register port, so
-  // theirs is only printed.
+  function automatic void check_latency(string what, longint latency, int earliest, int latest);
+    string expected = earliest == latest ? $sformatf("%0d", latest) : $sformatf("%0d to %0d", earliest, latest);
+    if (latency < earliest || latency > latest)
+      fail($sformatf("%s: first transfer on edge %0d after the release, expected %s", what, latency, expected));
+  endfunction
+
+  // Release latency of each domain, counted in rising edges of the clock on
+  // which its first transfer shows, edge 1 being the first after the reset
+  // pin rises. The core and the link take a register-port access raised with
+  // the pin, the register port a read held through its reset, and the port a
+  // thread's write that waited through its reset.
   task automatic test_release_latency();
     rv_program writer = new_program(3);
     longint released;
@@ -1182,6 +1188,7 @@
     check(!error, "core: register-port write in the first cfg_clk cycle after the release completed with an error");
     note($sformatf("release latency, core: write raised in cfg_clk cycle 1 after the release, acknowledged in cycle %0d",
                    taken - released));
+    check_latency("core", taken - released, 8, 10);
     cfg_expect(16'h0F80, 32'h1A7E_0001, "core: word written in the first cfg_clk cycle after the release");
 
     // Link: a route-table write raised in the first cfg_clk cycle after the release
@@ -1195,6 +1202,7 @@
     check(!error, "link: route write in the first cfg_clk cycle after the release completed with an error");
     note($sformatf("release latency, link: write raised in cfg_clk cycle 1 after the release, acknowledged in cycle %0d",
                    taken - released));
+    check_latency("link", taken - released, 9, 10);
     cfg_expect(REG_ROUTE + 16'h00C3, 32'h0000_5A02, "link: route entry written in the first cfg_clk cycle after the release");
 
     // Register port: a read held on the pins through the reset
@@ -1212,6 +1220,7 @@
     check(!error && value == 32'h1A7E_0001, "register port: read held through its reset not served after the release");
     note($sformatf("release latency, register port: read held through the reset, acknowledged in cfg_clk cycle %0d",
                    taken - released));
+    check_latency("register port", taken - released, 10, 10);
 
     // Port: a thread waits on a port write while the port is in reset
     writer.put(addi(T0, ZERO, 'h5C));
@@ -1231,5 +1240,6 @@
     check_equal(pio_out[31:24], 'h5C, "port: write waiting on the reset not applied after the release");
     note($sformatf("release latency, port: waiting write shown on pio_out from port_clk cycle %0d after the release",
                    port_cycle - released));
+    check_latency("port", port_cycle - released, 12, 12);
     wait_halted(8'h08, 20, ok);
   endtask

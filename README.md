@@ -38,7 +38,7 @@ report, the release run on its build, and `make final-checks` on its final views
 | Static IR drop per rail | under 3% | routed: VDD 0.12% (1.41 mV), VSS 0.15% (1.80 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/signoff_76b1d32.rst |
 | Power | reported | routed: 80.52 mW (typical corner, the workload run) | sign-off `power`, the same |
 | Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.20 x 1307.88 um, from the final DEF) | sign-off `goals`, the same |
-| Cells (planned about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, about 42% over the plan | sign-off `size`, runs/signoff_76b1d32.rst; runs/cell_count.rst |
+| Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, within 0.2% of the corrected plan and about 42% over the first one | sign-off `size`, runs/signoff_76b1d32.rst; runs/cell_count.rst |
 
 ## What is closed and what is open
 
@@ -71,7 +71,8 @@ Open, or not checked:
   metal or active fill; fill is the chip's (doc/integration.rst). The release run's DRC left out
   the kit's extra rules, as the sign-off command does for a release of over 10,000 cells; the
   clean run's own sign-off ran them (runs/signoff_76b1d32.rst).
-- The cell count is about 42% over the planned 31,000 at the smallest channel-end count
+- The cell count is about 42% over the first planned 31,000 at the smallest channel-end count.
+  The specification corrected the plan to about 44,000 logic cells at the first synthesis
   (runs/cell_count.rst).
 - Three mutants survive (runs/mutants.rst): 4, whose extra clock edges reach only an idle memory
   (run, not proved); 17, a reset synchronizer's release two `port_clk` cycles early, for which the
