@@ -273,3 +273,87 @@ and register-port latencies are 9, 9 and 10 under the mutant, as on the RTL.
 
 Coverage and the gate-level runs were not repeated. The latencies hold at the clock frequencies
 of the specification only, and the port row assumes that no other thread runs.
+
+Mutants 4 and 103 proved equivalent
+-----------------------------------
+
+The mutant check, ``signoff run signoff/tsu_tile.toml -j 3 --only lock,design,bench,mutants`` on
+commit 739ba40 with an output folder of its own, still left both alive::
+
+  PASS  mutants      2 of 2 items passed, 664 s
+        note: survivor 4 (all): rtl/sram_route.sv:20: u_link_rx.u_route_table.clock_enable_q stuck at 1
+        note: survivor 103 (control): rtl/crossing_ctrl.sv:124: '~link_acknowledge' stuck at 1 in
+              'core_request_synced & ~link_acknowledge', in the logic of u_tx_crossing.link_answer
+
+In the check's netlist each mutant is one bit of a one-hot select (``+signoff_mutant=N``), ORed into
+a single net. Mutant 103 ORs it into the output of the inverter on ``link_acknowledge`` that feeds
+the AND of ``u_tx_crossing.link_answer``, so the link answer is ``core_request_synced`` alone.
+Mutant 4 ORs it into the output of ``clock_enable_q``, so the route table's clock gate is enabled by
+``~test_mode`` alone. The copies in tests/cases/crossing_ctrl_mutant103.sv and
+tests/cases/sram_route_mutant4.sv make the same change to the RTL text and nothing else.
+
+Each proof reads the RTL and the mutated copy as two designs, and ``equiv_make -make_assert``
+asserts that every wire of the same name is equal in the two. SymbiYosys then proves the
+assertions by k-induction (smtbmc with yices, depth 8) from an all-zero start, the start the
+check's own proofs use. Every output and every register but those named below is compared.
+
+* Mutant 103 is checked on the transmit crossing, its two FIFOs and ``link_tx``, wired as in
+  ``tsu_tile`` (tests/cases/tx_link_side.sv). Every ``core_clk`` register is removed and its output
+  becomes an input shared by both copies, so the core side may do anything and one ``link_clk``
+  design is left. The link answer and close, the FIFOs' two clear holds and the pointers and flags
+  that a hold masks are not compared, because the mutant does change them while the crossing is
+  closed. Everything the core side reads from the link side is compared.
+* Mutant 4 is checked on ``link_rx`` whole, because its inputs all come from pins or other blocks.
+  The clock gate and the route macro are replaced by cycle models (tests/cases/route_table_models.v),
+  written from the PDK's functional model, so the macro's 256 words and its output register are
+  compared as well. Only the gate's enable and the gated clock are not.
+
+Both proofs were run from the project's root, each with a work folder of its own::
+
+  sby -f scripts/mutant103_equiv.sby -d DIR
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+  sby -f scripts/mutant4_equiv.sby -d DIR
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+The proof of 103 took 167 s with 129 assertions, and that of 4 took 621 s with 350.
+
+To show that the proofs can fail, four bounded runs (depth 8 or 12) were made from scratch copies
+of the scripts, which are not kept in the project. Each failed where it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the script
+     - Result
+   * - mutant 103, every wire compared
+     - ``DONE (FAIL, rc=2)``, the link clear differs at step 3
+   * - mutant 103, with ``link_tx`` as it was before commit ab8fd6d
+     - ``DONE (FAIL, rc=2)``, ``fetched_valid`` differs at step 9
+   * - mutant 4, every wire compared
+     - ``DONE (FAIL, rc=2)``, the gated clock differs at step 0
+   * - mutant 4, with a macro that reads on every clock edge, enabled or not
+     - ``DONE (FAIL, rc=2)``, the macro output differs at step 3
+
+The second row is the stale header fetch described above, which the mutant hid before the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - Now
+   * - 4
+     - survived, run but not proved
+     - proved equivalent
+   * - 103
+     - survived, read from the RTL
+     - proved equivalent
+
+No bench test was added, because an equivalent mutant cannot be told apart at the pins. The
+mutant check still counts 4 and 103 as survivors, since its own proof does not decide them. The
+proofs start from zeros, the one for 103 covers the link side under any core-side behaviour, and
+the one for 4 rests on the cycle models of the clock gate and the macro, which were not checked
+against the PDK's model by simulation. The RTL of commit 739ba40 is unchanged in commit 27c33b4.

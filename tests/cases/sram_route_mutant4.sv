@@ -1,0 +1,63 @@
+// Mutant 4 of the mutant check: rtl/sram_route.sv with clock_enable_q stuck at 1 at the clock gate's enable
+// Route table: 256 x 16 single-port SRAM with its output register
+
+module sram_route (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        clock_enable,
+  input  logic        access,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [15:0] wdata,
+  output logic [15:0] rdata
+);
+
+  logic        macro_clk;
+  logic [15:0] macro_dout;
+  logic        read_pending;
+  logic        clock_enable_q;
+
+  // Registered so that an asynchronous reset never reaches the gate's enable mid-cycle
+  always_ff @(posedge clk) begin
+    clock_enable_q <= clock_enable;
+  end
+
+  // The memory neither clocks nor changes in scan shift
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (1'b1 & ~test_mode),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
+  RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
+    .A_CLK       (macro_clk),
+    .A_MEN       (access),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+  always_ff @(posedge clk) begin
+    read_pending <= access & ~write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_dout;
+    end
+  end
+
+endmodule
