@@ -181,3 +181,18 @@ bench run on the RTL and on the synthesized and final netlists.
      - sign-off crossings and slack checks in ``func``
      - pass in the closing run: crossings 12 of 12 with the corrected FIFO entry, and every bounded
        path met at the slow corner (runs/signoff_76b1d32.rst)
+   * - RB-1
+     - A clean rebuild of release 1.0 (commit 4e88351) on a fresh machine stops in the third ECO
+       round. An incremental global route ends congested without its overflow being read, and the
+       reroute after two antenna diodes refuses the guides (DRT-0352). The closure at +0.05 ns
+       rested on four ECO rounds and did not survive a small difference in the detailed route.
+     - high
+     - Every incremental global route reads the router's congestion report and stops on overflow
+       (before detailed routing it routes every net again first). ECO rounds legalize only new and
+       resized cells and estimate every net they add. Global route repairs setup to 0.3 ns, the
+       margin that the routed extraction's deltas call for.
+     - ``make route-cases`` (a congested incremental route must stop the check); the two clean
+       builds of commit 739ba40, advanced to ce7ccc1 (runs/rebuild_739ba40.rst)
+     - pass: the bad input stops the check; build 1 met setup at the routed stage (+0.12 ns) and
+       gave SIGNOFF PASS, every incremental route had no overflow, and build 2 at another thread
+       count gave an identical database that met slack and electrical

@@ -46,8 +46,8 @@ sg13g2_mux2_2 each) that selects ``scan_clk`` while ``test_mode`` is high. Each 
 its own tree. The ``cfg_clk`` tree carries 17 buffers at its root that bring it to the other
 trees' mean arrival, so that all port registers sit close together in ``shift``. The figures are
 the clock arrival at register and SRAM clock pins from the clock pins, on the final database of
-the closing run of commit 76b1d32 (runs/signoff_76b1d32.rst), from ``make clock-report`` with the
-SPEF of each corner. The skew is the latest arrival less the earliest.
+build 1 of commit ce7ccc1, release 1.1 (runs/rebuild_739ba40.rst), from ``make clock-report`` with
+the SPEF of each corner. The skew is the latest arrival less the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -60,33 +60,33 @@ SPEF of each corner. The skew is the latest arrival less the earliest.
      - Fast skew (ns)
    * - ``core_clk``
      - 4,537, 10
-     - 2.201 / 2.395 / 2.637
+     - 2.186 / 2.388 / 2.622
      - 0.436
-     - 0.928 / 1.032 / 1.148
-     - 0.220
+     - 0.930 / 1.035 / 1.149
+     - 0.219
    * - ``link_clk``
      - 3,301, 3
-     - 2.215 / 2.483 / 2.634
-     - 0.419
-     - 0.927 / 1.067 / 1.173
-     - 0.245
+     - 2.225 / 2.493 / 2.642
+     - 0.418
+     - 0.933 / 1.070 / 1.174
+     - 0.241
    * - ``port_clk``
      - 485, 0
-     - 1.375 / 1.405 / 1.509
-     - 0.134
-     - 0.580 / 0.595 / 0.655
-     - 0.076
+     - 1.372 / 1.401 / 1.509
+     - 0.137
+     - 0.578 / 0.593 / 0.656
+     - 0.077
    * - ``cfg_clk``
      - 110, 0
-     - 2.464 / 2.467 / 2.477
-     - 0.014
-     - 1.042 / 1.047 / 1.056
-     - 0.014
+     - 2.460 / 2.464 / 2.471
+     - 0.011
+     - 1.041 / 1.045 / 1.050
+     - 0.008
 
 Every domain meets the plan's skew of 0.6 ns and its insertion delay target (2.7 ns for
-``core_clk`` and ``link_clk``, 3.5 ns for ``port_clk``) at both corners. The fourth ECO round
+``core_clk`` and ``link_clk``, 3.5 ns for ``port_clk``) at both corners. The third ECO round
 put two ``sg13g2_buf_4`` cells in front of the clock pin of local-memory bank 1, which the placer
-had left near the root of the tree (1.995 ns before, 2.277 ns after, at the slow corner). In
+had left near the root of the tree (1.980 ns before, 2.263 ns after, at the slow corner). In
 ``shift`` all four trees run from ``scan_clk`` through the same muxes, with the same insertion
 delays.
 
@@ -96,9 +96,8 @@ Port budgets
 The budgets count from the mean clock arrival at each interface's port registers. The slack
 figures are the worst over all paths from the interface's inputs and to its outputs (clock pins
 aside), setup at the slow corner and hold at whichever corner is worse. They come from ``make
-handoff`` on the closing run of commit 76b1d32 (runs/signoff_76b1d32.rst), which times the
-hand-off netlist with its SPEF and SDC, one mode and corner per session, and writes
-``build/handoff/logs/ports.txt``. Every hold minimum is at the fast corner.
+handoff`` on build 1 of release 1.1 (runs/release_1_1.rst), which times the hand-off netlist with
+its SPEF and SDC, one mode and corner per session, and writes ``build/handoff/logs/ports.txt``. Every hold minimum is at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -113,31 +112,31 @@ hand-off netlist with its SPEF and SDC, one mode and corner per session, and wri
      - func
      - 4.5
      - 4.0
-     - 2.707 / 4.795
-     - 0.215 / 0.148
+     - 2.708 / 4.794
+     - 0.211 / 0.154
    * - ``pio_``
      - func
      - 9.0
      - 10.0
-     - 8.953 / 8.491
-     - 0.053 / 0.176
+     - 8.951 / 8.485
+     - 0.057 / 0.174
    * - ``cfg_``
      - func
      - 16.0
      - 16.0
-     - 19.021 / 21.880
-     - 0.050 / 0.165
+     - 18.983 / 21.900
+     - 0.052 / 0.165
    * - ``scan_``
      - shift
      - 10.0
      - 10.0
-     - 27.320 / 26.610
-     - 0.034 / 0.315
+     - 27.377 / 26.625
+     - 0.028 / 0.310
    * - ``*_rst_n``
      - shift
      - 10.0
      - 
-     - 21.541 / 
+     - 22.001 / 
      - 0.096 / 
 
 In ``func`` the reset pins are asynchronous inputs, bounded inside the block by their
@@ -152,9 +151,9 @@ TopMetal2 belongs to the chip, which may route over the whole block on it. Metal
 are obstructed over the whole outline in the abstract.
 
 The block's own static IR drop, with every TopMetal1 pin shape of a rail held at its ideal
-voltage (108 shapes on each rail), is 0.12% on ``VDD`` (1.41 mV) and 0.15% on ``VSS`` (1.80 mV) in
-the sign-off of the closing run of commit 76b1d32 (runs/signoff_76b1d32.rst), at the power of that
-run's workload (80.52 mW at the typical corner). The chip's grid and bumps take the rest of the 3%
+voltage (108 shapes on each rail), is 0.12% on ``VDD`` (1.40 mV) and 0.15% on ``VSS`` (1.79 mV) in
+the release run of release 1.1 (runs/release_1_1.rst), at the power of that run's workload
+(80.52 mW at the typical corner). The chip's grid and bumps take the rest of the 3%
 that the specification allows.
 
 Metal and active fill are the chip's. The block draws none, so the kit's density rules were not
@@ -177,7 +176,8 @@ The eight chains are stitched by position after placement, with a lock-up latch
 ``scan_out[N]`` is the last register's output through an AND gate with ``scan_en``, so it is low
 while ``scan_en`` is low. A chain shifts one bit per ``scan_clk`` cycle and needs as many cycles as
 it has registers; the lock-up latches add no cycle. The lengths and end registers below are those
-of the closing run (runs/signoff_76b1d32.rst), as ``flow/scan_stitch.tcl`` wrote them to
+of build 1 of release 1.1 (runs/rebuild_739ba40.rst), the same as in the closing run of 76b1d32, as
+``flow/scan_stitch.tcl`` wrote them to
 ``build/flow/reports/scan_chains.rpt``; register names are the final netlist's, without the
 ``$_DFF...`` suffix that synthesis gives them. The scan shift script of ``make final-checks``
 shifts a pattern through each chain end to end on the final netlist.
@@ -394,12 +394,12 @@ cell that reaches several endpoints is divided evenly among them, so counts can 
 The slack is the class's worst hold path. The limit on the total is given in the tsu_tile
 specification, section Hold at the SRAM pins.
 
-The figures come from the final database of the closing run of commit 76b1d32
-(runs/signoff_76b1d32.rst), with the SPEF of each corner, as ``make final-checks`` ran it there. The
+The figures come from the final database of build 1 of release 1.1 (runs/rebuild_739ba40.rst),
+with the SPEF of each corner, as ``make final-checks`` ran it there. The
 flow SDC leaves ``test_mode`` free, so paths that exist only in ``shift`` (reset pins, and crossings
 whose clocks meet only on ``scan_clk``) are classed with the rest. The report's classes "other
 ports" and "other", and cells with no hold path through them, each came to 0 cells. The share is of
-the 1,093,431.8 um2 of standard-cell area.
+the 1,094,384.4 um2 of standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -414,59 +414,59 @@ the 1,093,431.8 um2 of standard-cell area.
      - 248.6
      - 4,027.4
      - 0.37
-     - 0.044
-     - 0.098
+     - 0.047
+     - 0.110
    * - Reset pins
      - 3.0
      - 49.0
      - 0.00
-     - 0.091
-     - 0.265
+     - 0.092
+     - 0.264
    * - Link ports (``lrx_``, ``ltx_``)
      - 26.0
      - 424.6
      - 0.04
-     - 0.219
-     - 0.626
+     - 0.209
+     - 0.601
    * - Port block pins (``pio_``)
      - 22.0
      - 359.3
      - 0.03
-     - 0.264
-     - 0.719
+     - 0.268
+     - 0.728
    * - Register port (``cfg_``)
      - 6.0
      - 98.0
      - 0.01
      - 0.278
-     - 0.740
+     - 0.737
    * - Scan ports
-     - 2.0
-     - 32.7
+     - 1.0
+     - 16.3
      - 0.00
-     - 0.199
-     - 0.602
+     - 0.193
+     - 0.590
    * - Scan chains
      - 57.0
      - 930.1
-     - 0.09
-     - 0.237
-     - 0.669
+     - 0.08
+     - 0.235
+     - 0.663
    * - Domain crossings
      - 288.2
      - 4,705.8
      - 0.43
-     - 0.089
-     - 0.371
+     - 0.083
+     - 0.358
    * - Same domain
      - 26.2
      - 428.4
      - 0.04
-     - 0.357
-     - 0.980
+     - 0.356
+     - 0.978
    * - Total
-     - 679
-     - 11,055.1
+     - 678
+     - 11,038.8
      - 1.01
      - 
      - 
@@ -490,12 +490,12 @@ The worst path of each class, at the fast corner, as the report prints it:
      - ``u_cfg_reset_sync.stage1/RESET_B``
    * - Link ports
      - link_clk
-     - ``lrx_check[1]``
-     - ``u_link_rx.in_check[1]/D``
+     - ``lrx_data[7]``
+     - ``u_link_rx.in_data[7]/D``
    * - Port block pins
      - port_clk
-     - ``pio_in[10]``
-     - ``u_port_block.shift_in[90]/D``
+     - ``pio_in[15]``
+     - ``u_port_block.shift_in[95]/D``
    * - Register port
      - cfg_clk
      - ``cfg_wdata[29]``

@@ -481,16 +481,67 @@ where hold is judged, which a lower load makes harder rather than easier.
 What the factors leave is scatter between single nets: the global-route estimate reads the median
 net at 0.65 of its extraction, and one long net in the worst path of that run at half. A path
 crosses ten to twenty nets, so the scatter mostly averages out, and the repairs keep a setup
-margin against the rest: 0.1 ns after the clock tree, where the estimate is from placement, and
-0.05 ns at global route. The first three ECO rounds repair on the scaled extraction itself,
-without margin. Nets that an ECO round adds or changes have no extraction yet. In the first two
-rounds the resizer then takes them for bare pins, so those rounds can leave a weak buffer on a long
-net. The third and fourth rounds give such nets the placement estimate. On the closing run of
-a05750a the third round repaired the last endpoint to +0.008 ns on that estimate, and the
-extraction then read -0.022 ns, so the fourth round repairs setup to a margin of 0.1 ns. Hold
-keeps 0.05 ns through the tree and global route stages and 0.02 ns in the ECO.
+margin against the rest, derived below: 0.1 ns after the clock tree, where the estimate is from
+placement, and 0.3 ns at global route. The first two ECO rounds repair on the scaled extraction
+itself, without margin. Nets that an ECO round adds or changes have no extraction yet, so every
+round gives them the placement estimate and reads the extraction again over the nets it covers.
+On the closing run of a05750a a round repaired the last endpoint to +0.008 ns on that estimate, and
+the extraction then read -0.022 ns, so the third and fourth rounds repair setup to a margin of
+0.1 ns. Hold keeps 0.05 ns through the tree and global route stages and 0.02 ns in the ECO.
 
-The fourth round also makes two edits that the resizer does not make by itself. An SRAM clock pin
+Margins by stage
+~~~~~~~~~~~~~~~~
+
+The margin that a stage repairs to is the slack that the next stage takes away. We measured it
+endpoint by endpoint on the release-1.0 build of 76b1d32, func mode at the slow corner, with
+``flow/endpoint_slack.tcl`` (20,203 endpoints). Each row compares the endpoints that had less than
+1 ns of slack at the earlier stage. A negative delta is slack lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst delta (ns)
+     - First percentile
+     - Fifth percentile
+     - Median
+   * - global-route estimate, routed extraction
+     - 932
+     - -0.54
+     - -0.27
+     - -0.07
+     - +0.30
+   * - routed, first ECO round without estimates (the release flow)
+     - 600
+     - -0.83
+     - -0.54
+     - -0.19
+     - 0.00
+   * - routed, first ECO round with estimates and local legalization
+     - 600
+     - -0.37
+     - -0.19
+     - -0.03
+     - 0.00
+
+The global-route row sets the margin there. The endpoints that lose most are the I/O read
+registers (``u_chan_switch.io_rdata``, up to 0.54 ns) and ``u_link_tx.search_slot``, whose paths
+are mostly long wire, and a margin of 0.3 ns covers the first percentile. The same routed database
+then met setup after one ECO round of the corrected flow (+0.06 ns worst, against -0.35 ns after
+the release flow's first round), so the ECO's own deltas are small once new nets are estimated.
+The second row is the loss that made the release closure rest on four rounds.
+
+In the build of 739ba40 the first setup repair at global route reached +0.225 ns on the estimate.
+The buffer-chain removal that follows it (one chain of 24 buffers) and the repair after that, which
+aims at the placement margin of zero, took it back to 0.00 ns, and the stage ended at -0.04 ns.
+So the margin does not yet carry through the stage. That second repair should aim at the stage's
+own margin. Even so, the routed database of that build met setup on sign-off's parasitics before
+any ECO round (+0.12 ns on ``core_clk``, +0.30 ns on ``link_clk``), and the rounds then mended the
+electrical misses and took it to +0.15 ns, which sign-off read as +0.145 ns
+(runs/rebuild_739ba40.rst).
+
+The third and fourth rounds also make two edits that the resizer does not make by itself. An SRAM clock pin
 that leads its domain's latest register by more than 0.45 ns gets buffers in front of it, one at
 a time, until it leads by no more; the clock taps of the tree stage only ever move a clock gate
 earlier, and the placer had left local memory bank 1's gate near the root of the tree, 0.645 ns
@@ -537,9 +588,15 @@ placement, nets with their wires, special nets and pins) with ``scripts/db_diges
        build's own route
      - identical, 4,968,296.6 um of wire and 486,993 vias in both, every router iteration with the
        same violation count
+   * - detailed route and ECO rounds
+     - one global-route database of 739ba40 routed at 8 threads and at 6, then taken through the
+       four ECO rounds in each
+     - identical routed database, identical after the second round and at the final views; the GDS
+       differs only in the date fields of its records
 
-So the detailed router repeats exactly from one global-route database at one thread count, and
-the placement can part by a cell's orientation between two runs from one synthesized netlist.
+So the detailed router and the ECO rounds repeat exactly from one global-route database, even at
+another thread count, and the placement can part by a cell's orientation between two runs from one
+synthesized netlist.
 That is enough for the routed results to differ. The clean rebuild of release 1.0 agreed with the
 release build through global route to two decimals and parted at the detailed route
 (runs/rebuild_4e88351.rst). The flow is therefore designed to meet timing with margin rather than

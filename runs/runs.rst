@@ -221,6 +221,32 @@ named in the first column.
      - 0 (density rules not run)
      - 1,093,432
      - 53.00% at the floorplan
+   * - :doc:`rebuild_4e88351`
+     - 4e88351 (clean clone, ``make signoff``, release 1.0 rebuilt)
+     - stopped in the third ECO round (DRT-0352 after a congested incremental route)
+     - routed -0.05 / -0.06; -0.35 / -1.31 after the second round
+     - routed +0.17
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 0 at global route; congested in the third round's incremental route
+     - not reached
+     - not reached
+     - 53.00% at the floorplan
+   * - :doc:`rebuild_739ba40`
+     - 739ba40, advanced to becd0e4 and ce7ccc1 (clean clone, ``make signoff``; release 1.1, :doc:`release_1_1`)
+     - routed, four ECO rounds, GDS, sign-off run and release run
+     - +0.15 / 0 (routed before the ECO: +0.12; sign-off: +0.145, at ``core_clk``)
+     - +0.33 / 0
+     - +8.49 / 0
+     - +18.42 / 0
+     - 15.79 (sign-off: 15.793)
+     - +0.02 (sign-off: +0.028, shift fast corner)
+     - 0 (extra iterations), 0 in every incremental route
+     - 0 (density rules not run)
+     - 1,094,384
+     - 53.00% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
@@ -228,7 +254,7 @@ The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off r
 :doc:`parasitics_correlation` the flow's estimated against extracted wire capacitance, and
 :doc:`route_electrical` the electrical repair at global route, judged there in a side folder.
 :doc:`timing_correlation` compares the flow's timing with sign-off's on one database. The picture
-``routed.png`` is the final layout of the closing run signoff_76b1d32, with supply straps hidden,
+``routed.png`` is the final layout of build 1 of run rebuild_739ba40, with supply straps hidden,
 as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows the placed ``link_tx`` of run
 signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249.
 

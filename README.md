@@ -10,35 +10,41 @@ the route table, vectors and memory. The tile is laid out flat with nine SRAMs.
 
 ![Routed tile of the closing run](runs/routed.png)
 
-The design is **signed off**. `make signoff` on a clean clone of commit 76b1d32 in an empty build
-folder built every stage to the GDS, with four ECO rounds on the routed database, and its sign-off
-run gave **SIGNOFF PASS**, with `signoff/pending` empty (runs/signoff_76b1d32.rst). `signoff run
-signoff/tsu_tile.toml --release` on the same build also gave SIGNOFF PASS: 30 checks passed, and
-frozen, rebuilt, levels and faults had nothing to judge (runs/release_1_0.rst). The own checks on
-the final views pass at both corners, and the hand-off views read back to sign-off's worst slack in
-every mode and corner. `signoff` is the project's sign-off tool, and only SIGNOFF PASS from it is
-a sign-off.
+Release 1.1 is **signed off**. `make signoff` on a clean clone in an empty build folder built every
+stage to the GDS, with four ECO rounds on the routed database, and its sign-off run gave **SIGNOFF
+PASS**, with `signoff/pending` empty (runs/rebuild_739ba40.rst, build 1). The clone started at
+commit 739ba40 and was advanced to commit ce7ccc1 on the way, so the build is ce7ccc1's.
+`signoff run signoff/tsu_tile.toml --release` on the same build also gave SIGNOFF PASS: 30 checks
+passed, and frozen, rebuilt, levels and faults had nothing to judge (runs/release_1_1.rst). A
+second build took the same global-route database through the detailed route and every ECO round
+at 6 threads against 8, gave an identical database, and passed sign-off's slack and electrical
+checks. The routed database met setup on sign-off's parasitics before any ECO round. The own checks
+on the final views pass at both corners. `signoff` is the project's sign-off tool, and only SIGNOFF
+PASS from it is a sign-off.
+
+Release 1.0 (commit 4e88351) did not rebuild: a clean rebuild of it stopped in the third ECO round
+(runs/rebuild_4e88351.rst).
 
 ## Targets and measured results
 
-Every figure comes from the closing run of commit 76b1d32 (runs/signoff_76b1d32.rst): its sign-off
-report, the release run on its build, and `make final-checks` on its final views.
+Every figure comes from build 1 of commit ce7ccc1 (runs/rebuild_739ba40.rst): the sign-off report of
+its `make signoff`, the release run on its build, and `make final-checks` on its final views.
 
 | Target | Bound | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Instructions per 1000 core cycles, eight threads ready | at least 1000 | 1000 | sign-off `goals`, runs/signoff_76b1d32.rst, 76b1d32 |
+| Instructions per 1000 core cycles, eight threads ready | at least 1000 | 1000 | sign-off `goals`, runs/release_1_1.rst, ce7ccc1 |
 | Link receive, bytes per 1000 link cycles | at least 1000 | 1000 | the same |
 | Link transmit, bytes per 1000 link cycles | at least 1000 | 1000 | the same |
 | Pass-through latency, link cycles | at most 9 | 7 | the same |
-| Setup, slow corner, func and shift | met | routed: func +0.051 ns (`u_link_tx.search_slot[1]`), shift +15.818 ns | sign-off `slack`, runs/signoff_76b1d32.rst, 76b1d32 |
-| Hold, every corner, both modes | met | routed: worst +0.029 ns (func and shift, fast corner, a scan-chain path) | the same |
-| Hold buffers and delay cells | under 8% of cell area | routed: 1.01% (679 cells, 11,055 um2) | `make hold-report` in `make final-checks`, runs/signoff_76b1d32.rst |
-| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | routed, slow: core_clk 0.436, link_clk 0.419, port_clk 0.134, cfg_clk 0.014 ns; fast: at most 0.245 ns | `make clock-report` in `make final-checks`, runs/signoff_76b1d32.rst |
-| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.637, link_clk 2.634, port_clk 1.509 ns | the same |
-| Static IR drop per rail | under 3% | routed: VDD 0.12% (1.41 mV), VSS 0.15% (1.80 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/signoff_76b1d32.rst |
+| Setup, slow corner, func and shift | met | routed: func +0.145 ns (`u_chan_switch.io_rdata[7]`), shift +15.793 ns | sign-off `slack`, runs/release_1_1.rst, ce7ccc1 |
+| Hold, every corner, both modes | met | routed: worst +0.028 ns (shift, fast corner, a scan path) | the same |
+| Hold buffers and delay cells | under 8% of cell area | routed: 1.01% (678 cells, 11,039 um2) | `make hold-report` in `make final-checks`, runs/rebuild_739ba40.rst |
+| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | routed, slow: core_clk 0.436, link_clk 0.418, port_clk 0.137, cfg_clk 0.011 ns; fast: at most 0.241 ns | `make clock-report` in `make final-checks`, runs/rebuild_739ba40.rst |
+| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.622, link_clk 2.642, port_clk 1.509 ns | the same |
+| Static IR drop per rail | under 3% | routed: VDD 0.12% (1.40 mV), VSS 0.15% (1.79 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/release_1_1.rst |
 | Power | reported | routed: 80.52 mW (typical corner, the workload run) | sign-off `power`, the same |
-| Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.20 x 1307.88 um, from the final DEF) | sign-off `goals`, the same |
-| Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, within 0.2% of the corrected plan and about 42% over the first one | sign-off `size`, runs/signoff_76b1d32.rst; runs/cell_count.rst |
+| Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.20 x 1307.88 um) | sign-off `goals`, the same |
+| Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, within 0.2% of the corrected plan and about 42% over the first one | sign-off `size`, runs/release_1_1.rst; runs/cell_count.rst |
 
 ## What is closed and what is open
 
@@ -51,44 +57,63 @@ Closed:
 - The full RTL at `NUM_CHANENDS` = 8, frozen at the content of commit c95d6ed with one change since:
   a fault in `link_tx` that a new reset test found, fixed in commit ab8fd6d (runs/rtl_freeze.rst).
   All twelve bench runs pass on the RTL, the synthesized netlist and the final netlist. Coverage is
-  100% of lines and branches with one unreachable case default excluded. Mutants: 28 of 30 over
-  all modules and 19 of 20 in control logic.
+  100% of lines and branches with one unreachable case default excluded. Mutants: 29 of 30 over
+  all modules and 19 of 20 in control logic. Mutant 17 is caught since the specification gives
+  each domain's reset-release latency, and mutants 4 and 103 are proved equivalent to the RTL by
+  the project's own k-induction proofs (runs/mutants.rst).
 - Timing in `func` and `shift` at the slow, typical and fast corners, the electrical limits, the
   clock trees, constraints, crossings, DRC (density rules aside), LVS, antenna, routing and IR drop,
   all in one sign-off run on the tile from a clean checkout.
 - The flow from synthesis to GDS in `make`, with four ECO rounds on the routed database, and
-  `make signoff` and `make handoff`. The flow's timing matches sign-off's: the routed and ECO
-  stages extract as sign-off does and scale the capacitance by corner (runs/timing_correlation.rst).
+  `make signoff` and `make handoff`. Every incremental global route reads its overflow, and the ECO
+  rounds move only the cells that they add or resize. The routed database meets setup on
+  sign-off's parasitics before any ECO round (runs/rebuild_739ba40.rst).
+- Two builds from one global-route database, at 8 and at 6 threads, routed to identical databases,
+  and the detailed route repeats exactly at one thread count (doc/plan.rst, section
+  Repeatability).
 - `make handoff` writes and reads back every hand-off view: timed again from the hand-off netlist,
   SPEF and SDC, every mode and corner gives sign-off's worst setup and hold slack.
 - The own checks on the routed tile: the four-state reset check, the scan shift simulation through
-  all eight chains, hold cells at 1.01%, the clock report at both corners, and utilization at the
-  floorplan of 53.00%. Each script fails on its bad input in `tests/cases`.
+  all eight chains, the hold-cell share, the clock report at both corners, utilization at the
+  floorplan of 53.00%, and the congested-route stop. Each script fails on its bad input in
+  `tests/cases`.
 
 Open, or not checked:
 
+- The I/O read from the memory stage's address to `io_rdata` in `chan_switch` and `port_block`
+  is still the worst path. It crosses the die twice (about 1.9 ns of wire buffers), and the routed
+  extraction reads it up to 0.54 ns worse than the global route's estimate. The register stage at
+  the read muxes that would cut it is not made.
+- Setup repair at global route aims at 0.3 ns, but the repair after the buffer-chain removal aims
+  at zero, so the stage ends near zero on its own estimate (doc/plan.rst, section Margins by
+  stage).
+- Placement repeats to within a few cells' orientation between runs, so two clean builds do not
+  give identical databases (doc/plan.rst, section Repeatability).
+- The sign-off command's mutant check still counts mutants 4 and 103 as survivors, because its
+  own proof does not decide them. Our proofs start from an all-zero state, and the one for 4 rests
+  on cycle models of the clock gate and the route macro.
 - DRC density rules are not switched on in `signoff/tsu_tile.toml`, because the block draws no
   metal or active fill; fill is the chip's (doc/integration.rst). The release run's DRC left out
   the kit's extra rules, as the sign-off command does for a release of over 10,000 cells; the
-  clean run's own sign-off ran them (runs/signoff_76b1d32.rst).
+  clean run's own sign-off ran them.
 - The cell count is about 42% over the first planned 31,000 at the smallest channel-end count.
   The specification corrected the plan to about 44,000 logic cells at the first synthesis
   (runs/cell_count.rst).
-- Three mutants survive (runs/mutants.rst): 4, whose extra clock edges reach only an idle memory
-  (run, not proved); 17, a reset synchronizer's release two `port_clk` cycles early, for which the
-  specification states no latency; and 103, whose longer close of the transmit crossing the
-  reset tests did not tell apart from the RTL.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the tile of the closing run of commit 76b1d32, tagged `v1.0` on the commit that
-records it, which changes only records and documents against 76b1d32 (runs/release_1_0.rst).
-Delivered: the RTL and testbench, the constraints of both modes, the flow scripts, and the hand-off
-views that `make handoff` writes (GDS, netlist with scan, abstract LEF, pin order, Liberty at the
-slow and fast corners, SPEF at each corner and SDC for each mode), with doc/integration.rst.
-Checked by: `make signoff` from a clean checkout (SIGNOFF PASS) and `signoff run --release` on its
-build (SIGNOFF PASS). Open: the surviving mutants, the cell count over its plan, and the density
-rules, as listed above.
+Release 1.1 is the tile of build 1 of commit ce7ccc1, recorded by the commit that adds
+runs/release_1_1.rst, which changes only records and documents against ce7ccc1. Delivered: the RTL
+and testbench, the constraints of both modes, the flow scripts, and the hand-off views that `make
+handoff` writes (GDS, netlist with scan, abstract LEF, pin order, Liberty at the slow and fast
+corners, SPEF at each corner and SDC for each mode), with doc/integration.rst. Checked by: `make
+signoff` from a clean checkout (SIGNOFF PASS), `signoff run --release` on its build (SIGNOFF
+PASS), and a second build from the same global-route database at another thread count, which gave
+an identical database and met sign-off's slack and electrical checks.
+
+Release 1.0 was commit 4e88351, which recorded the closing run of commit 76b1d32
+(runs/release_1_0.rst). A clean rebuild of release 1.0 stopped in the third ECO round
+(runs/rebuild_4e88351.rst), so release 1.0 could not be rebuilt from its own committed flow.
 
 ## Building
 
@@ -108,6 +133,7 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make checks` | the four-state reset, scan shift, hold-share and clock-tree scripts (`make final-checks` runs them on the final views) |
+| `make route-cases` | the congested-route bad input, which must stop the incremental-route check (in `make final-checks`) |
 | `make model` | the Murphi models of the crossings and the east output (outside CI) |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
