@@ -446,12 +446,26 @@ The rules are the same for every gate.
 
 A gated register is one gate deeper in the tree than an ungated neighbour. The gate's delay is
 0.18 to 0.29 ns at the slow corner, against 78 ps and 58 ps left under the insertion limit of
-2.7 ns by release 1.1 (2.622 ns on ``core_clk`` and 2.642 ns on ``link_clk``). The tree stage
-therefore builds each gate's subtree first and takes the gate's clock pin from a tree net early
-enough that its registers arrive at the domain's mean register arrival, the way the SRAM clock
-gates are tapped. A gate drives up to eight registers directly. The tree stage checks the slow
-corner's insertion against 2.6 ns and the skew against 0.5 ns on its own estimate, a margin of
-0.1 ns below each limit, and the clock report in the final checks judges the routed tree.
+2.7 ns by release 1.1 (2.622 ns on ``core_clk`` and 2.642 ns on ``link_clk``). A gate with a subtree of its own
+below it adds that subtree's buffer levels as well. A trial build of the first gated RTL, whose
+tree stage tapped each gate's clock pin from an earlier tree net, reached 3.22 ns of insertion and
+0.67 ns of skew on ``core_clk`` and 3.70 ns and 1.00 ns on ``link_clk`` (runs/power_recovery.rst),
+because a tree net that already drives eight loads takes no more.
+
+So each gate that drives more than eight registers is split after global placement into clones
+with the same enable and test inputs, each driving one group of at most eight neighbouring
+registers from the group's centre. A clone then stands where a leaf buffer of the tree would
+stand, and its registers are about one gate delay less a leaf buffer's delay later than their
+ungated neighbours. The 337 register gates of the RTL become about 885 cells (16,500 um2 more),
+which replace about as many leaf buffers. The tree stage checks the slow corner's insertion
+against 2.6 ns and the skew against 0.5 ns on its own estimate, a margin of 0.1 ns below each
+limit, and the clock report in the final checks judges the routed tree.
+
+The timer evaluates a gate's output from its enable alone. A gate whose enable is held constant low
+by the shift mode's case analysis (the register port's held request, whose enable needs
+``cfg_req``) would therefore stop its registers' clock in the timer, although its test input
+keeps it open. Such a gate takes the test enable into its enable as well. The placement reports
+fail when any register's clock pin carries no clock in a mode.
 
 SRAM clocks and enables
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,6 +486,11 @@ ID, and the macro's read enable is low for an operand that the instruction does 
 for rs1, copy 1 for rs2). The used-operand decode would otherwise have to reach the gate about
 1 ns ahead of the read address. The output register behind each read port loads only in the
 cycle after a read, behind a gate of its own.
+
+Under ``test_mode`` every macro's clock is held off, so its outputs are static and unknown to scan.
+The output registers take the read data ANDed with ``test_mode`` low, so that capture loads a known
+value and the shift mode's timer sees a constant at their data pins, which would otherwise have no
+arrival and count as unconstrained endpoints.
 
 The die-crossing I/O read
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,7 +531,9 @@ Floorplan
 
 Utilization is (standard-cell area + SRAM area) / core area at the floorplan, with the synthesized
 netlist before scan. The nine SRAMs take 1.122 mm2. The outline is about 2.1:1, long west to east,
-at 53% utilization, and is fixed at RTL freeze.
+at 53% utilization, and is fixed at RTL freeze. Release 1.1 froze it at a core of 2699.04 x
+1285.20 um (die 2719.20 x 1307.88 um). Later releases keep that outline, so their utilization at
+the floorplan is at most 53%.
 
 Every SRAM is placed R0 or MX. Their pins are all on one long edge in Metal2, and their supply
 pins are upright Metal4 stripes, so a rotated macro would have its supply stripes parallel to the

@@ -23,7 +23,28 @@ proc read_constraints {file} {
 proc unconstrained_report {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
-  return [string trim [sta::redirect_string_end]]
+  set report [string trim [sta::redirect_string_end]]
+  set stopped [stopped_register_clocks]
+  if {[llength $stopped]} {
+    # First, since the registers behind a stopped gate also leave unconstrained endpoints downstream
+    set report [string trim "[llength $stopped] register clock pins carry no clock, first: [lindex $stopped 0]\n$report"]
+  }
+  return $report
+}
+
+# Register clock pins that carry no clock. The timer evaluates an integrated clock gate from its enable
+# alone, so an enable that case analysis holds at 0 stops the gate's clock even where its test enable holds
+# it open, and check_setup -no_clock does not name the registers behind it. The SRAM macros' clocks are held
+# off under test_mode by design and are left out.
+proc stopped_register_clocks {} {
+  set stopped {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[get_property $pin clocks] eq ""} {
+      lappend stopped [get_full_name $pin]
+    }
+  }
+  return $stopped
 }
 
 # Paths between two functional clocks that no crossing bound covers: a setup check that is not a max-delay

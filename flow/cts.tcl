@@ -109,9 +109,39 @@ puts [format "cfg_clk balance: %d buffers, mean arrival %.3f ns against %.3f ns 
   $stage [mean_arrival cfg_clk] $balance_target]
 unset_case_analysis [get_ports test_mode]
 
-# SRAM clock taps
+# Register clock gate taps, then SRAM clock taps
+# Both steps walk the tree from a clock pin to the buffer above it
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+source flow/cts_gate_taps.tcl
 source flow/cts_sram_taps.tcl
 estimate_parasitics -placement
+
+# Insertion and skew on the estimate, against the limits less the stage's margin
+set_case_analysis 0 [get_ports test_mode]
+foreach {domain insertion_target} {core_clk 2.6 link_clk 2.6 port_clk 3.4} {
+  set arrivals [lmap pin [all_registers -clock [get_clocks $domain] -edge_triggered -clock_pins] \
+    {get_property $pin arrival_max_rise}]
+  set arrivals [lsort -real $arrivals]
+  set latest [lindex $arrivals end]
+  set skew [expr {$latest - [lindex $arrivals 0]}]
+  puts [format "tree estimate %s: latest %.3f ns (target %.1f), skew %.3f ns (target 0.5) %s" $domain $latest \
+    $insertion_target $skew [expr {$latest <= $insertion_target && $skew <= 0.5 ? "within" : "MISS"}]]
+}
+unset_case_analysis [get_ports test_mode]
 
 # Legalize the tree
 detailed_placement

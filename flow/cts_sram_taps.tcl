@@ -39,21 +39,6 @@ foreach domain $domains {
     [dict get $mean_arrival $domain] $latest]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
-proc input_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-  }
-  return $loads
-}
-
 # The clock gate in front of an SRAM clock pin, through any tree buffers between them
 proc gate_of {iterm} {
   set inst [driver_of [$iterm getNet]]

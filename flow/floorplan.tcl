@@ -42,9 +42,8 @@ puts $report [format "sram_area_um2 %.1f" $macro_area]
 # The core holds the cells and SRAMs at the target utilization, about 2.1 times as wide as it is tall.
 set row_height 3.78
 set site_width 0.48
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set core_height [expr {round(sqrt($core_area / $floorplan_aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_height $floorplan_core_height
+set core_width $floorplan_core_width
 set margin_x [expr {ceil($floorplan_core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($floorplan_core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -20,6 +20,8 @@ source flow/place_sram_outputs.tcl
 # Scan chains
 # The hops between domains exist only now, so the crossing bounds are searched again for them
 source flow/scan_stitch.tcl
+source flow/place_ties.tcl
+source flow/place_gate_clones.tcl
 read_constraints constraints/tsu_tile_crossings.sdc
 
 # Electrical repair

@@ -5,6 +5,8 @@ module async_fifo #(
   parameter int DEPTH = 4,
   parameter bit POINTER_RESET = 1'b1
 ) (
+  input  logic             gate_test,
+
   input  logic             write_clk,
   input  logic             write_rst_n,
   input  logic             write_clear,
@@ -25,21 +27,21 @@ module async_fifo #(
 
   localparam logic [POINTER_BITS-1:0] FULL_DIFFERENCE = POINTER_BITS'(3) << (POINTER_BITS - 2);
 
-  logic [WIDTH-1:0]        storage [DEPTH];
-  logic [POINTER_BITS-1:0] write_binary;
-  logic [POINTER_BITS-1:0] write_binary_next;
-  logic [POINTER_BITS-1:0] write_gray;
-  logic [POINTER_BITS-1:0] write_gray_synced;
-  logic [POINTER_BITS-1:0] write_gray_seen;
-  logic [1:0]              write_clear_hold;
-  logic                    write_accept;
-  logic [POINTER_BITS-1:0] read_binary;
-  logic [POINTER_BITS-1:0] read_binary_next;
-  logic [POINTER_BITS-1:0] read_gray;
-  logic [POINTER_BITS-1:0] read_gray_synced;
-  logic [POINTER_BITS-1:0] read_gray_seen;
-  logic [1:0]              read_clear_hold;
-  logic                    read_accept;
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [POINTER_BITS-1:0]     write_binary;
+  logic [POINTER_BITS-1:0]     write_binary_next;
+  logic [POINTER_BITS-1:0]     write_gray;
+  logic [POINTER_BITS-1:0]     write_gray_synced;
+  logic [POINTER_BITS-1:0]     write_gray_seen;
+  logic [1:0]                  write_clear_hold;
+  logic                        write_accept;
+  logic [POINTER_BITS-1:0]     read_binary;
+  logic [POINTER_BITS-1:0]     read_binary_next;
+  logic [POINTER_BITS-1:0]     read_gray;
+  logic [POINTER_BITS-1:0]     read_gray_synced;
+  logic [POINTER_BITS-1:0]     read_gray_seen;
+  logic [1:0]                  read_clear_hold;
+  logic                        read_accept;
 
   // Write side
   assign write_accept = write_en & ~full;
@@ -72,9 +74,45 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept && !write_clear) begin
+  // Storage words
+  logic storage_write;
+
+  assign storage_write = write_accept & ~write_clear;
+
+  // A word narrower than a gate shares one gate with the rest of the array and keeps its select
+  if (WIDTH >= 8) begin : g_word_gates
+    for (genvar i = 0; i < DEPTH; i++) begin : g_word
+      logic word_clk;
+
+      clock_gate u_word_clock_gate (
+        .clk         (write_clk),
+        .enable      (storage_write && write_binary[ADDR_BITS-1:0] == ADDR_BITS'(i)),
+        .test_enable (gate_test),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        storage[i] <= write_data;
+      end
+    end
+  end else if (WIDTH * DEPTH >= 8) begin : g_array_gate
+    logic array_clk;
+
+    clock_gate u_array_clock_gate (
+      .clk         (write_clk),
+      .enable      (storage_write),
+      .test_enable (gate_test),
+      .gated_clk   (array_clk)
+    );
+
+    always_ff @(posedge array_clk) begin
       storage[write_binary[ADDR_BITS-1:0]] <= write_data;
+    end
+  end else begin : g_ungated
+    always_ff @(posedge write_clk) begin
+      if (storage_write) begin
+        storage[write_binary[ADDR_BITS-1:0]] <= write_data;
+      end
     end
   end
 

@@ -18,6 +18,7 @@ module cfg_port
   input  logic        core_rst_n,
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        gate_test,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [15:0] cfg_addr,
@@ -64,6 +65,10 @@ module cfg_port
   logic        target_idle;
   logic        target_done;
   logic [31:0] target_rdata;
+  logic        held_load;
+  logic        held_clk;
+  logic        rdata_load;
+  logic        rdata_clk;
   logic        core_request;
   logic        core_closed;
   logic        core_open_synced;
@@ -84,6 +89,9 @@ module cfg_port
   logic        core_busy;
   logic        core_finished;
   logic [31:0] core_result;
+  logic        core_copy_clk;
+  logic        core_result_load;
+  logic        core_result_clk;
 
   // Link side
   logic        link_request_synced;
@@ -94,6 +102,9 @@ module cfg_port
   logic        link_busy;
   logic        link_finished;
   logic [31:0] link_result;
+  logic        link_copy_clk;
+  logic        link_result_load;
+  logic        link_result_clk;
 
   // Address map
   always_comb begin
@@ -129,7 +140,6 @@ module cfg_port
       host_state <= HOST_IDLE;
       cfg_ack <= 1'b0;
       cfg_error <= 1'b0;
-      cfg_rdata <= '0;
       core_request <= 1'b0;
       link_request <= 1'b0;
       wait_count <= '0;
@@ -172,7 +182,6 @@ module cfg_port
             core_request <= 1'b0;
             link_request <= 1'b0;
             cfg_ack <= 1'b1;
-            cfg_rdata <= held_write ? '0 : target_rdata;
             host_state <= HOST_HOLD;
           end else if (!target_open) begin
             core_request <= 1'b0;
@@ -186,7 +195,6 @@ module cfg_port
           if (!cfg_req) begin
             cfg_ack <= 1'b0;
             cfg_error <= 1'b0;
-            cfg_rdata <= '0;
             host_state <= HOST_IDLE;
           end
         end
@@ -194,15 +202,46 @@ module cfg_port
     end
   end
 
+  // Read data, loaded with the done and cleared when the host drops its request
+  assign rdata_load = (host_state == HOST_SEND && target_done)
+                      || (host_state == HOST_HOLD && !cfg_req);
+
+  clock_gate u_rdata_clock_gate (
+    .clk         (cfg_clk),
+    .enable      (rdata_load),
+    .test_enable (gate_test),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_rdata <= '0;
+    end else if (host_state == HOST_SEND && !held_write) begin
+      cfg_rdata <= target_rdata;
+    end else begin
+      cfg_rdata <= '0;
+    end
+  end
+
   // The held request has no reset: after a cfg reset an access already in a target domain may
   // still be copying it.
-  always_ff @(posedge cfg_clk) begin
-    if (host_state == HOST_IDLE && cfg_req) begin
-      held_link <= address_link;
-      held_write <= cfg_write;
-      held_addr <= cfg_addr;
-      held_wdata <= cfg_wdata;
-    end
+  assign held_load = host_state == HOST_IDLE && cfg_req;
+
+  // In shift the tester holds cfg_req low, so held_load is a constant 0 there. The timer evaluates the
+  // gate's output from its enable alone and would then stop the clock of these scan registers, although
+  // the test enable keeps the gate open; the test enable is therefore also ORed into the enable.
+  clock_gate u_held_clock_gate (
+    .clk         (cfg_clk),
+    .enable      (held_load | gate_test),
+    .test_enable (gate_test),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_link <= address_link;
+    held_write <= cfg_write;
+    held_addr <= cfg_addr;
+    held_wdata <= cfg_wdata;
   end
 
   // Target status as seen from cfg_clk
@@ -281,18 +320,30 @@ module cfg_port
   end
 
   // These copies can reach SRAM pins, so they have no reset
-  always_ff @(posedge core_clk) begin
-    if (core_start) begin
-      core_write <= held_write;
-      core_addr <= held_addr;
-      core_wdata <= held_wdata;
-    end
+  clock_gate u_core_copy_clock_gate (
+    .clk         (core_clk),
+    .enable      (core_start),
+    .test_enable (gate_test),
+    .gated_clk   (core_copy_clk)
+  );
+
+  always_ff @(posedge core_copy_clk) begin
+    core_write <= held_write;
+    core_addr <= held_addr;
+    core_wdata <= held_wdata;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_busy && core_done) begin
-      core_result <= core_rdata;
-    end
+  assign core_result_load = core_busy && core_done;
+
+  clock_gate u_core_result_clock_gate (
+    .clk         (core_clk),
+    .enable      (core_result_load),
+    .test_enable (gate_test),
+    .gated_clk   (core_result_clk)
+  );
+
+  always_ff @(posedge core_result_clk) begin
+    core_result <= core_rdata;
   end
 
   // Link target
@@ -338,18 +389,30 @@ module cfg_port
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (link_start) begin
-      link_write <= held_write;
-      link_addr <= held_addr;
-      link_wdata <= held_wdata;
-    end
+  clock_gate u_link_copy_clock_gate (
+    .clk         (link_clk),
+    .enable      (link_start),
+    .test_enable (gate_test),
+    .gated_clk   (link_copy_clk)
+  );
+
+  always_ff @(posedge link_copy_clk) begin
+    link_write <= held_write;
+    link_addr <= held_addr;
+    link_wdata <= held_wdata;
   end
 
-  always_ff @(posedge link_clk) begin
-    if (link_busy && link_done) begin
-      link_result <= link_rdata;
-    end
+  assign link_result_load = link_busy && link_done;
+
+  clock_gate u_link_result_clock_gate (
+    .clk         (link_clk),
+    .enable      (link_result_load),
+    .test_enable (gate_test),
+    .gated_clk   (link_result_clk)
+  );
+
+  always_ff @(posedge link_result_clk) begin
+    link_result <= link_rdata;
   end
 
 endmodule

@@ -23,6 +23,7 @@ module chan_switch
   // verilator lint_off UNUSEDSIGNAL
   input  logic                    test_mode,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic                    gate_test,
 
   input  logic                    io_valid,
   input  logic                    io_write,
@@ -150,6 +151,12 @@ module chan_switch
   logic [15:0] poison_drops;
   logic        cap_drop;
   logic        poison_drop;
+  logic        cap_count;
+  logic        poison_count;
+  logic        node_write;
+  logic        cap_clk;
+  logic        poison_clk;
+  logic        node_clk;
 
   // Close stage
   logic        close_valid;
@@ -230,8 +237,7 @@ module chan_switch
   logic                    grant_local;
   logic                    grant_last;
   logic [NUM_CHANENDS-1:0] round_robin_mask;
-  logic [NUM_CHANENDS-1:0] mask_any;
-  logic [NUM_CHANENDS-1:0] mask_remote;
+  logic                    mask_clk;
   logic [2:0]              tag_unpack;
   logic [2:0]              tag_local;
   logic [2:0]              tag_header;
@@ -291,6 +297,7 @@ module chan_switch
     chanend u_chanend (
       .clk           (clk),
       .rst_n         (rst_n),
+      .gate_test     (gate_test),
       .data_read     (data_read[c]),
       .data_write    (data_write[c]),
       .dest_write    (dest_write[c]),
@@ -514,32 +521,64 @@ module chan_switch
   end
 
   // Drop counters, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign cap_count = cap_drop && cap_drops != 16'hFFFF;
+  assign poison_count = poison_drop && poison_drops != 16'hFFFF;
+
+  clock_gate u_cap_clock_gate (
+    .clk         (clk),
+    .enable      (cap_count),
+    .test_enable (gate_test),
+    .gated_clk   (cap_clk)
+  );
+
+  clock_gate u_poison_clock_gate (
+    .clk         (clk),
+    .enable      (poison_count),
+    .test_enable (gate_test),
+    .gated_clk   (poison_clk)
+  );
+
+  always_ff @(posedge cap_clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_drops <= '0;
+    end else begin
+      cap_drops <= cap_drops + 16'd1;
+    end
+  end
+
+  always_ff @(posedge poison_clk or negedge rst_n) begin
+    if (!rst_n) begin
       poison_drops <= '0;
     end else begin
-      if (cap_drop && cap_drops != 16'hFFFF) begin
-        cap_drops <= cap_drops + 16'd1;
-      end
-      if (poison_drop && poison_drops != 16'hFFFF) begin
-        poison_drops <= poison_drops + 16'd1;
-      end
+      poison_drops <= poison_drops + 16'd1;
     end
   end
 
   // NODE and CORE_DROPS on the register-port bus
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign node_write = cfg_valid && cfg_write && cfg_addr == CFG_NODE;
+
+  clock_gate u_node_clock_gate (
+    .clk         (clk),
+    .enable      (node_write),
+    .test_enable (gate_test),
+    .gated_clk   (node_clk)
+  );
+
+  always_ff @(posedge node_clk or negedge rst_n) begin
     if (!rst_n) begin
       node <= '0;
+    end else begin
+      node <= cfg_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_done <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       cfg_done <= cfg_valid && (cfg_addr == CFG_NODE || cfg_addr == CFG_CORE_DROPS);
       cfg_rdata <= '0;
-      if (cfg_valid && cfg_write && cfg_addr == CFG_NODE) begin
-        node <= cfg_wdata[7:0];
-      end
       if (cfg_valid && !cfg_write && cfg_addr == CFG_NODE) begin
         cfg_rdata <= {24'd0, node};
       end
@@ -619,14 +658,18 @@ module chan_switch
       local_read_free ? any_fields : remote_fields;
 
   // The mask keeps the channel ends above the last grant
-  assign mask_any = |candidate_any ? above_chanend(grant_any) : round_robin_mask;
-  assign mask_remote = |candidate_remote ? above_chanend(grant_remote) : round_robin_mask;
+  clock_gate u_mask_clock_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (gate_test),
+    .gated_clk   (mask_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge mask_clk or negedge rst_n) begin
     if (!rst_n) begin
       round_robin_mask <= '1;
     end else begin
-      round_robin_mask <= local_read_free ? mask_any : mask_remote;
+      round_robin_mask <= above_chanend(grant);
     end
   end
 

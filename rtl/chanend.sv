@@ -9,6 +9,7 @@
 module chanend (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_test,
 
   input  logic        data_read,
   input  logic        data_write,
@@ -52,7 +53,10 @@ module chanend (
   logic        event_enable;
   logic [2:0]  event_owner;
 
-  logic [31:0] fifo_storage [FIFO_DEPTH];
+  // Packed, so that the words on their own gated clocks are plain registers and not a memory
+  // verilator lint_off MULTIDRIVEN
+  logic [FIFO_DEPTH-1:0][31:0] fifo_storage;
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]  fifo_read_pointer;
   logic [1:0]  fifo_write_pointer;
   logic [2:0]  fifo_count;
@@ -71,25 +75,38 @@ module chanend (
   logic [3:0]  popped_words;
   logic [31:0] status_word;
 
-  // Destination and event registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        dest_clk;
+
+  // Destination register
+  clock_gate u_dest_clock_gate (
+    .clk         (clk),
+    .enable      (dest_write),
+    .test_enable (gate_test),
+    .gated_clk   (dest_clk)
+  );
+
+  always_ff @(posedge dest_clk or negedge rst_n) begin
     if (!rst_n) begin
       dest <= '0;
+    end else begin
+      dest <= write_data[23:0];
+    end
+  end
+
+  // Event register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_enable <= 1'b0;
       event_owner <= '0;
-    end else begin
-      if (dest_write) begin
-        dest <= write_data[23:0];
-      end
-      if (event_write) begin
-        event_enable <= write_data[0];
-        event_owner <= write_data[6:4];
-      end
+    end else if (event_write) begin
+      event_enable <= write_data[0];
+      event_owner <= write_data[6:4];
     end
   end
 
   // Open transmit packet. Slot and destination follow the offer until the packet opens, so
-  // their wide enable comes from packet_open alone and not from the I/O decode.
+  // their wide enable comes from packet_open alone and not from the I/O decode. That enable is
+  // high in most cycles, so they keep their multiplexer instead of a clock gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_slot <= '0;
@@ -118,10 +135,19 @@ module chanend (
     end
   end
 
-  // Receive token FIFO
-  always_ff @(posedge clk) begin
-    if (unpack_write) begin
-      fifo_storage[fifo_write_pointer] <= unpack_data;
+  // Receive token FIFO, one gate per word
+  for (genvar w = 0; w < FIFO_DEPTH; w++) begin : g_fifo_word
+    logic word_clk;
+
+    clock_gate u_word_clock_gate (
+      .clk         (clk),
+      .enable      (unpack_write && fifo_write_pointer == 2'(w)),
+      .test_enable (gate_test),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      fifo_storage[w] <= unpack_data;
     end
   end
 
@@ -162,7 +188,8 @@ module chanend (
 
   // An entry beyond the count is never looked at, and a full queue takes no push, so a free
   // entry loads the offered push whether or not it happens. The pop, which follows the I/O
-  // decode, then only picks between values prepared from registers.
+  // decode, then only picks between values prepared from registers. Both entries load in
+  // nearly every cycle, so they have no clock gate.
   always_ff @(posedge clk) begin
     if (queue_count != 2'd2) begin
       entry_slot[1] <= queue_slot;

@@ -11,7 +11,7 @@ module core_pipe
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     test_mode,
-  input  logic                     scan_en,
+  input  logic                     gate_test,
 
   output logic                     io_valid,
   output logic                     io_write,
@@ -42,7 +42,7 @@ module core_pipe
     clock_gate u_context_clock_gate (
       .clk         (clk),
       .enable      (context_enable[t]),
-      .test_enable (scan_en),
+      .test_enable (gate_test),
       .gated_clk   (context_clk[t])
     );
   end
@@ -79,6 +79,7 @@ module core_pipe
   thread_sched u_thread_sched (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .gate_test           (gate_test),
     .context_clk         (context_clk),
     .context_enable      (context_enable),
     .event_flag          (event_flag),
@@ -153,6 +154,7 @@ module core_pipe
   sram_lmem u_lmem_0 (
     .clk          (clk),
     .test_mode    (test_mode),
+    .gate_test    (gate_test),
     .clock_enable (rst_n),
     .access       (bank_access[0]),
     .write        (bank_write[0]),
@@ -165,6 +167,7 @@ module core_pipe
   sram_lmem u_lmem_1 (
     .clk          (clk),
     .test_mode    (test_mode),
+    .gate_test    (gate_test),
     .clock_enable (rst_n),
     .access       (bank_access[1]),
     .write        (bank_write[1]),
@@ -177,6 +180,7 @@ module core_pipe
   sram_lmem u_lmem_2 (
     .clk          (clk),
     .test_mode    (test_mode),
+    .gate_test    (gate_test),
     .clock_enable (rst_n),
     .access       (bank_access[2]),
     .write        (bank_write[2]),
@@ -189,6 +193,7 @@ module core_pipe
   sram_lmem u_lmem_3 (
     .clk          (clk),
     .test_mode    (test_mode),
+    .gate_test    (gate_test),
     .clock_enable (rst_n),
     .access       (bank_access[3]),
     .write        (bank_write[3]),
@@ -199,13 +204,17 @@ module core_pipe
   );
 
   // IF and ID
-  logic                   register_read_enable;
+  logic                   register_read_valid;
+  logic                   rs1_read_enable;
   logic [7:0]             rs1_read_addr;
+  logic                   rs2_read_enable;
   logic [7:0]             rs2_read_addr;
   logic                   rr_valid;
   logic [THREAD_BITS-1:0] rr_thread;
   logic [PC_BITS-1:2]     rr_pc;
   logic [31:0]            rr_instruction;
+  logic                   rr_rs1_read;
+  logic                   rr_rs2_read;
 
   pipe_fetch u_pipe_fetch (
     .clk                  (clk),
@@ -214,13 +223,17 @@ module core_pipe
     .fetch_thread         (fetch_thread),
     .fetch_pc             (fetch_pc),
     .bank_rdata           (bank_rdata),
-    .register_read_enable (register_read_enable),
+    .register_read_valid  (register_read_valid),
+    .rs1_read_enable      (rs1_read_enable),
     .rs1_read_addr        (rs1_read_addr),
+    .rs2_read_enable      (rs2_read_enable),
     .rs2_read_addr        (rs2_read_addr),
     .rr_valid             (rr_valid),
     .rr_thread            (rr_thread),
     .rr_pc                (rr_pc),
-    .rr_instruction       (rr_instruction)
+    .rr_instruction       (rr_instruction),
+    .rr_rs1_read          (rr_rs1_read),
+    .rr_rs2_read          (rr_rs2_read)
   );
 
   // Register files
@@ -231,27 +244,31 @@ module core_pipe
   logic [31:0] rs2_data;
 
   sram_regfile u_regfile_0 (
-    .clk          (clk),
-    .test_mode    (test_mode),
-    .clock_enable (rst_n),
-    .write_enable (register_write_enable),
-    .write_addr   (register_write_addr),
-    .write_data   (register_write_data),
-    .read_enable  (register_read_enable),
-    .read_addr    (rs1_read_addr),
-    .read_data    (rs1_data)
+    .clk               (clk),
+    .test_mode         (test_mode),
+    .gate_test         (gate_test),
+    .clock_enable      (rst_n),
+    .write_enable      (register_write_enable),
+    .write_addr        (register_write_addr),
+    .write_data        (register_write_data),
+    .read_clock_enable (register_read_valid),
+    .read_enable       (rs1_read_enable),
+    .read_addr         (rs1_read_addr),
+    .read_data         (rs1_data)
   );
 
   sram_regfile u_regfile_1 (
-    .clk          (clk),
-    .test_mode    (test_mode),
-    .clock_enable (rst_n),
-    .write_enable (register_write_enable),
-    .write_addr   (register_write_addr),
-    .write_data   (register_write_data),
-    .read_enable  (register_read_enable),
-    .read_addr    (rs2_read_addr),
-    .read_data    (rs2_data)
+    .clk               (clk),
+    .test_mode         (test_mode),
+    .gate_test         (gate_test),
+    .clock_enable      (rst_n),
+    .write_enable      (register_write_enable),
+    .write_addr        (register_write_addr),
+    .write_data        (register_write_data),
+    .read_clock_enable (register_read_valid),
+    .read_enable       (rs2_read_enable),
+    .read_addr         (rs2_read_addr),
+    .read_data         (rs2_data)
   );
 
   // RR
@@ -291,6 +308,8 @@ module core_pipe
     .rr_thread       (rr_thread),
     .rr_pc           (rr_pc),
     .rr_instruction  (rr_instruction),
+    .rr_rs1_read     (rr_rs1_read),
+    .rr_rs2_read     (rr_rs2_read),
     .ex_valid        (ex_valid),
     .ex_thread       (ex_thread),
     .ex_rd           (ex_rd),

@@ -11,6 +11,7 @@ module event_unit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_test,
   input  logic        io_valid,
   input  logic        io_write,
   input  logic [2:0]  io_thread,
@@ -107,17 +108,34 @@ module event_unit
     end
   end
 
-  // Timer registers
+  // Timer registers, with a gate for each compare value
+  for (genvar n = 0; n < NUM_TIMERS; n++) begin : g_compare
+    logic compare_clk;
+
+    clock_gate u_compare_clock_gate (
+      .clk         (clk),
+      .enable      (compare_write[n]),
+      .test_enable (gate_test),
+      .gated_clk   (compare_clk)
+    );
+
+    always_ff @(posedge compare_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timer_compare[n] <= '0;
+      end else begin
+        timer_compare[n] <= staged_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < NUM_TIMERS; n++) begin
-        timer_compare[n] <= '0;
         timer_owner[n] <= '0;
       end
       timer_enable <= '0;
     end else begin
       for (int n = 0; n < NUM_TIMERS; n++) begin
-        timer_compare[n] <= compare_view[n];
         timer_owner[n] <= owner_view[n];
       end
       timer_enable <= enable_view;

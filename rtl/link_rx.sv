@@ -16,6 +16,7 @@ module link_rx
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
   input  logic        test_mode,
+  input  logic        gate_test,
 
   input  logic [7:0]  lrx_data,
   input  logic [4:0]  lrx_check,
@@ -207,6 +208,7 @@ module link_rx
   sram_route u_route_table (
     .clk          (clk),
     .test_mode    (test_mode),
+    .gate_test    (gate_test),
     .clock_enable (rst_n),
     .access       (route_access),
     .write        (route_write),
@@ -219,13 +221,19 @@ module link_rx
   logic [1:0] route_action;
   logic       route_replace;
   logic [7:0] route_priority;
+  logic       route_entry_clk;
 
-  always_ff @(posedge clk) begin
-    if (line2_start) begin
-      route_action <= route_rdata[1:0];
-      route_replace <= route_rdata[2];
-      route_priority <= route_rdata[15:8];
-    end
+  clock_gate u_route_entry_clock_gate (
+    .clk         (clk),
+    .enable      (line2_start),
+    .test_enable (gate_test),
+    .gated_clk   (route_entry_clk)
+  );
+
+  always_ff @(posedge route_entry_clk) begin
+    route_action <= route_rdata[1:0];
+    route_replace <= route_rdata[2];
+    route_priority <= route_rdata[15:8];
   end
 
   // Header check, with byte 0 in line 3 and byte 3 in the input register
@@ -315,6 +323,8 @@ module link_rx
   logic        local_aborted;
   logic        word_write;
   logic [23:0] word_low;
+  logic        local_clk;
+  logic        word_clk;
 
   assign free_read = header_check & (header_fate == FATE_LOCAL);
   assign local_byte = line3_valid & (byte_fate == FATE_LOCAL) & (header_check | (local_active & ~local_closed));
@@ -347,12 +357,17 @@ module link_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (free_read) begin
-      local_slot <= free_slot;
-      local_chanend <= line1_data[4:0];
-      local_words <= (!decoded_data[7] && decoded_data[3:2] != 2'd0) ? 4'd3 : decoded_data[3:0];
-    end
+  clock_gate u_local_clock_gate (
+    .clk         (clk),
+    .enable      (free_read),
+    .test_enable (gate_test),
+    .gated_clk   (local_clk)
+  );
+
+  always_ff @(posedge local_clk) begin
+    local_slot <= free_slot;
+    local_chanend <= line1_data[4:0];
+    local_words <= (!decoded_data[7] && decoded_data[3:2] != 2'd0) ? 4'd3 : decoded_data[3:0];
   end
 
   assign crossing_busy = local_active;
@@ -361,6 +376,7 @@ module link_rx
   // so the word is written before the descriptor's pointer starts to cross
   logic        desc_pending;
   logic [15:0] desc_held;
+  logic        desc_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,11 +386,16 @@ module link_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (local_end) begin
-      desc_held <= {local_aborted, local_poison | (line3_valid & line3_poison), local_words,
-                    local_chanend, local_slot};
-    end
+  clock_gate u_desc_clock_gate (
+    .clk         (clk),
+    .enable      (local_end),
+    .test_enable (gate_test),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc_held <= {local_aborted, local_poison | (line3_valid & line3_poison), local_words,
+                  local_chanend, local_slot};
   end
 
   assign desc_write = desc_pending & crossing_open;
@@ -383,14 +404,19 @@ module link_rx
   // Words into the receive buffer
   assign word_write = local_byte & (line3_index[1:0] == 2'd3) & ~crossing_close;
 
-  always_ff @(posedge clk) begin
-    if (local_byte) begin
-      case (line3_index[1:0])
-        2'd0:    word_low[7:0] <= out_data;
-        2'd1:    word_low[15:8] <= out_data;
-        2'd2:    word_low[23:16] <= out_data;
-        default: word_low <= word_low;
-      endcase
+  // One gate per byte lane; the fourth byte goes straight to the buffer pins
+  for (genvar i = 0; i < 3; i++) begin : g_word_byte
+    logic byte_clk;
+
+    clock_gate u_byte_clock_gate (
+      .clk         (clk),
+      .enable      (local_byte && line3_index[1:0] == 2'(i)),
+      .test_enable (gate_test),
+      .gated_clk   (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      word_low[8*i +: 8] <= out_data;
     end
   end
 
@@ -403,11 +429,16 @@ module link_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_write) begin
-      buffer_addr <= {local_slot, line3_index[5:2]};
-      buffer_wdata <= {out_data, word_low};
-    end
+  clock_gate u_word_clock_gate (
+    .clk         (clk),
+    .enable      (word_write),
+    .test_enable (gate_test),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    buffer_addr <= {local_slot, line3_index[5:2]};
+    buffer_wdata <= {out_data, word_low};
   end
 
   // Counters
@@ -421,22 +452,55 @@ module link_rx
                     | (crossing_close & local_active & ~local_closed);
   logic [15:0] corrected_count;
   logic [15:0] header_error_count;
+  logic        drop_clk;
+  logic        corrected_clk;
+  logic        header_error_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each counter is clocked only to count up, and stops at all ones. Its gate is also open in
+  // reset, because simulation applies an asynchronous reset only on a falling edge of rst_n, and
+  // the domain can start in reset without one.
+  clock_gate u_drop_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (drop_event && drop_count != 16'hFFFF)),
+    .test_enable (gate_test),
+    .gated_clk   (drop_clk)
+  );
+
+  clock_gate u_corrected_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (byte_valid && decoded_corrected && corrected_count != 16'hFFFF)),
+    .test_enable (gate_test),
+    .gated_clk   (corrected_clk)
+  );
+
+  clock_gate u_header_error_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (header_check && header_poison && header_error_count != 16'hFFFF)),
+    .test_enable (gate_test),
+    .gated_clk   (header_error_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
+    end else begin
+      drop_count <= drop_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge corrected_clk or negedge rst_n) begin
+    if (!rst_n) begin
       corrected_count <= '0;
+    end else begin
+      corrected_count <= corrected_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge header_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_error_count <= '0;
     end else begin
-      if (drop_event && drop_count != 16'hFFFF) begin
-        drop_count <= drop_count + 16'd1;
-      end
-      if (byte_valid && decoded_corrected && corrected_count != 16'hFFFF) begin
-        corrected_count <= corrected_count + 16'd1;
-      end
-      if (header_check && header_poison && header_error_count != 16'hFFFF) begin
-        header_error_count <= header_error_count + 16'd1;
-      end
+      header_error_count <= header_error_count + 16'd1;
     end
   end
 

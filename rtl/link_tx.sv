@@ -21,6 +21,7 @@ module link_tx
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic        gate_test,
   input  logic        link_enable,
 
   input  logic        pass_valid,
@@ -117,26 +118,35 @@ module link_tx
   end
 
   // Pass-through FIFO, one entry per byte as {start, poison, data}
-  logic [9:0]            pass_storage [STORE_DEPTH];
-  logic [ROWS-1:0]       write_row;
-  logic [COLUMNS-1:0]    write_column;
-  logic [ROWS-1:0]       read_row;
-  logic [COLUMNS-1:0]    read_column;
-  logic [COUNT_BITS-1:0] pass_count;
-  logic                  pass_pop;
-  logic                  pass_stored;
-  logic                  head_load;
-  logic                  head_advance;
-  logic [9:0]            stored_byte;
-  logic                  pass_head_present;
-  logic [9:0]            pass_head;
+  logic [STORE_DEPTH-1:0][9:0] pass_storage;
+  logic [ROWS-1:0]             write_row;
+  logic [COLUMNS-1:0]          write_column;
+  logic [ROWS-1:0]             read_row;
+  logic [COLUMNS-1:0]          read_column;
+  logic [COUNT_BITS-1:0]       pass_count;
+  logic                        pass_pop;
+  logic                        pass_stored;
+  logic                        head_load;
+  logic                        head_advance;
+  logic [9:0]                  stored_byte;
+  logic                        pass_head_present;
+  logic [9:0]                  pass_head;
 
   // Every arriving byte is written, and a byte that goes straight to the head register is
   // stepped over by the read pointer. The write side then never waits for the grant logic.
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      for (int c = 0; c < COLUMNS; c++) begin
-        if (r * COLUMNS + c < STORE_DEPTH && arrival_valid && write_row[r] && write_column[c]) begin
+  for (genvar r = 0; r < ROWS; r++) begin : g_pass_row
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_pass_column
+      if (r * COLUMNS + c < STORE_DEPTH) begin : g_entry
+        logic entry_clk;
+
+        clock_gate u_entry_clock_gate (
+          .clk         (clk),
+          .enable      (arrival_valid & write_row[r] & write_column[c]),
+          .test_enable (gate_test),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
           pass_storage[r * COLUMNS + c] <= {arrival_start, arrival_poison, arrival_data};
         end
       end
@@ -161,29 +171,67 @@ module link_tx
   assign head_load = pass_pop | ~pass_head_present;
   assign head_advance = head_load & (pass_stored | arrival_valid);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pointers and count. Every gate of registers with an asynchronous reset is also open in
+  // reset, because simulation applies such a reset only on a falling edge of rst_n, and a domain
+  // can start in reset without one.
+  logic write_pointer_clk;
+  logic read_pointer_clk;
+  logic pass_count_clk;
+
+  clock_gate u_write_pointer_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || arrival_valid),
+    .test_enable (gate_test),
+    .gated_clk   (write_pointer_clk)
+  );
+
+  clock_gate u_read_pointer_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || head_advance),
+    .test_enable (gate_test),
+    .gated_clk   (read_pointer_clk)
+  );
+
+  clock_gate u_pass_count_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || arrival_valid != pass_pop),
+    .test_enable (gate_test),
+    .gated_clk   (pass_count_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_row <= ROWS'(1);
       write_column <= COLUMNS'(1);
+    end else begin
+      {write_row, write_column} <= pointer_step(write_row, write_column);
+    end
+  end
+
+  always_ff @(posedge read_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_row <= ROWS'(1);
       read_column <= COLUMNS'(1);
-      pass_count <= '0;
-      pass_head_present <= 1'b0;
     end else begin
-      if (arrival_valid) begin
-        {write_row, write_column} <= pointer_step(write_row, write_column);
-      end
-      if (head_advance) begin
-        {read_row, read_column} <= pointer_step(read_row, read_column);
-      end
-      if (arrival_valid && !pass_pop) begin
-        pass_count <= pass_count + COUNT_BITS'(1);
-      end else if (pass_pop && !arrival_valid) begin
-        pass_count <= pass_count - COUNT_BITS'(1);
-      end
-      if (head_load) begin
-        pass_head_present <= pass_stored | arrival_valid;
-      end
+      {read_row, read_column} <= pointer_step(read_row, read_column);
+    end
+  end
+
+  always_ff @(posedge pass_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_count <= '0;
+    end else if (arrival_valid) begin
+      pass_count <= pass_count + COUNT_BITS'(1);
+    end else begin
+      pass_count <= pass_count - COUNT_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_head_present <= 1'b0;
+    end else if (head_load) begin
+      pass_head_present <= pass_stored | arrival_valid;
     end
   end
 
@@ -195,25 +243,30 @@ module link_tx
 
   // Waiting headers. Entry i holds the highest priority from header i to the newest one, so the
   // oldest entry gives the FIFO's priority and a pop needs no search.
-  logic [7:0]             header_max [HEADER_DEPTH];
-  logic [HEADER_BITS-1:0] header_head;
-  logic [HEADER_BITS-1:0] header_tail;
-  logic [HEADER_BITS:0]   header_count;
-  logic                   header_push;
-  logic                   header_pop;
-  logic                   pass_waiting;
-  logic [7:0]             pass_best_priority;
-  logic [7:0]             head_max;
+  logic [HEADER_DEPTH-1:0][7:0] header_max;
+  logic [HEADER_BITS-1:0]       header_head;
+  logic [HEADER_BITS-1:0]       header_tail;
+  logic [HEADER_BITS:0]         header_count;
+  logic                         header_push;
+  logic                         header_pop;
+  logic                         pass_waiting;
+  logic [7:0]                   pass_best_priority;
+  logic [7:0]                   head_max;
 
   assign header_push = arrival_valid & arrival_start;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < HEADER_DEPTH; i++) begin
-      if (header_push && i == int'(header_tail)) begin
-        header_max[i] <= arrival_priority;
-      end else if (header_push && header_max[i] < arrival_priority) begin
-        header_max[i] <= arrival_priority;
-      end
+  for (genvar i = 0; i < HEADER_DEPTH; i++) begin : g_header
+    logic header_clk;
+
+    clock_gate u_header_clock_gate (
+      .clk         (clk),
+      .enable      (header_push && (i == int'(header_tail) || header_max[i] < arrival_priority)),
+      .test_enable (gate_test),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header_max[i] <= arrival_priority;
     end
   end
 
@@ -265,10 +318,10 @@ module link_tx
   end
 
   // Slots held by link_tx, from descriptor to return
-  logic [31:0] table_valid;
-  logic [31:0] table_sent;
-  logic        table_long [32];
-  logic [3:0]  table_words [32];
+  logic [31:0]      table_valid;
+  logic [31:0]      table_sent;
+  logic [31:0]      table_long;
+  logic [31:0][3:0] table_words;
 
   // Descriptors are taken from a register, with the duplicate check made as it is loaded, so
   // the table and queue writes start from flops rather than from the crossing FIFO's read mux
@@ -295,20 +348,45 @@ module link_tx
   end
 
   // A descriptor for a slot already in the table is dropped
-  always_ff @(posedge clk) begin
-    if (desc_read) begin
-      incoming <= desc;
-      incoming_duplicate <= table_valid[desc[4:0]] | (desc_take && incoming_slot == desc[4:0]);
-    end
+  logic incoming_clk;
+
+  clock_gate u_incoming_clock_gate (
+    .clk         (clk),
+    .enable      (desc_read),
+    .test_enable (gate_test),
+    .gated_clk   (incoming_clk)
+  );
+
+  always_ff @(posedge incoming_clk) begin
+    incoming <= desc;
+    incoming_duplicate <= table_valid[desc[4:0]] | (desc_take && incoming_slot == desc[4:0]);
   end
 
   assign desc_take = incoming_valid & ~desc_hold & ~incoming_duplicate;
 
-  // Writing again while the descriptor waits stores the same values
-  always_ff @(posedge clk) begin
-    if (incoming_valid && !incoming_duplicate) begin
-      table_long[incoming_slot] <= incoming[13];
-      table_words[incoming_slot] <= incoming[17:14];
+  // Writing again while the descriptor waits stores the same values. An entry is only five bits,
+  // so one gate serves eight entries and the slot's low bits still pick the entry.
+  logic table_write;
+
+  assign table_write = incoming_valid & ~incoming_duplicate;
+
+  for (genvar g = 0; g < 4; g++) begin : g_table_group
+    logic table_clk;
+
+    clock_gate u_table_clock_gate (
+      .clk         (clk),
+      .enable      (table_write && incoming_slot[4:3] == 2'(g)),
+      .test_enable (gate_test),
+      .gated_clk   (table_clk)
+    );
+
+    for (genvar i = 0; i < 8; i++) begin : g_entry
+      always_ff @(posedge table_clk) begin
+        if (incoming_slot[2:0] == 3'(i)) begin
+          table_long[8 * g + i] <= incoming[13];
+          table_words[8 * g + i] <= incoming[17:14];
+        end
+      end
     end
   end
 
@@ -317,23 +395,41 @@ module link_tx
   // Occupied positions and the winner's place are kept as masks of the positions at and above
   // it, so no position is ever compared. The free entry above the queue is written in every
   // cycle and only counts once the descriptor is taken.
-  logic [4:0]  queue_slot [32];
-  logic [7:0]  queue_priority [32];
-  logic [31:0] queue_valid;
-  logic [31:0] queue_tail;
-  logic        queue_remove;
-  logic [31:0] remove_mask;
+  logic [31:0][4:0] queue_slot;
+  logic [31:0][7:0] queue_priority;
+  logic [31:0]      queue_valid;
+  logic [31:0]      queue_tail;
+  logic             queue_remove;
+  logic [31:0]      remove_mask;
 
   assign queue_tail = ~queue_valid & {queue_valid[30:0], 1'b1};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (queue_remove && remove_mask[i]) begin
-        if (i < 31) begin
-          queue_slot[i] <= queue_slot[(i + 1) % 32];
-          queue_priority[i] <= queue_priority[(i + 1) % 32];
-        end
-      end else if (queue_tail[i]) begin
+  for (genvar i = 0; i < 32; i++) begin : g_queue
+    logic queue_shift;
+    logic queue_load;
+    logic queue_clk;
+
+    assign queue_shift = queue_remove & remove_mask[i];
+
+    // The top position has nothing above it, so it holds while the queue moves down
+    if (i < 31) begin : g_below_top
+      assign queue_load = queue_shift | queue_tail[i];
+    end else begin : g_top
+      assign queue_load = ~queue_shift & queue_tail[i];
+    end
+
+    clock_gate u_queue_clock_gate (
+      .clk         (clk),
+      .enable      (queue_load),
+      .test_enable (gate_test),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      if (queue_shift) begin
+        queue_slot[i] <= queue_slot[(i + 1) % 32];
+        queue_priority[i] <= queue_priority[(i + 1) % 32];
+      end else begin
         queue_slot[i] <= incoming_slot;
         queue_priority[i] <= incoming_priority;
       end
@@ -397,27 +493,42 @@ module link_tx
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Occupied positions, cleared by a close
+  logic queue_valid_clk;
+
+  clock_gate u_queue_valid_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || crossing_close || desc_take || queue_remove),
+    .test_enable (gate_test),
+    .gated_clk   (queue_valid_clk)
+  );
+
+  always_ff @(posedge queue_valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
+    end else if (crossing_close) begin
+      queue_valid <= '0;
+    end else if (desc_take) begin
+      queue_valid <= {queue_valid[30:0], 1'b1};
+    end else begin
+      queue_valid <= {1'b0, queue_valid[31:1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_remove <= 1'b0;
       search_active <= 1'b0;
       search_step <= '0;
       search_last <= 1'b0;
       search_merge <= 1'b0;
     end else if (crossing_close) begin
-      queue_valid <= '0;
       queue_remove <= 1'b0;
       search_active <= 1'b0;
       search_step <= '0;
       search_last <= 1'b0;
       search_merge <= 1'b0;
     end else begin
-      if (desc_take) begin
-        queue_valid <= {queue_valid[30:0], 1'b1};
-      end else if (queue_remove) begin
-        queue_valid <= {1'b0, queue_valid[31:1]};
-      end
       queue_remove <= grant_local;
       if (queue_remove) begin
         search_active <= 1'b1;
@@ -432,28 +543,59 @@ module link_tx
     end
   end
 
+  // Search registers
+  logic search_clk;
+  logic search_priority_clk;
+  logic search_result_clk;
+
+  clock_gate u_search_clock_gate (
+    .clk         (clk),
+    .enable      (search_active),
+    .test_enable (gate_test),
+    .gated_clk   (search_clk)
+  );
+
+  clock_gate u_search_priority_clock_gate (
+    .clk         (clk),
+    .enable      (search_active && search_step != 3'd0),
+    .test_enable (gate_test),
+    .gated_clk   (search_priority_clk)
+  );
+
+  clock_gate u_search_result_clock_gate (
+    .clk         (clk),
+    .enable      (search_last),
+    .test_enable (gate_test),
+    .gated_clk   (search_result_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      case (search_step)
+        3'd0:    {step_upper[i], step_lower[i]} <= queue_priority[i][7:6];
+        3'd1:    {step_upper[i], step_lower[i]} <= queue_priority[i][5:4];
+        3'd2:    {step_upper[i], step_lower[i]} <= queue_priority[i][3:2];
+        default: {step_upper[i], step_lower[i]} <= queue_priority[i][1:0];
+      endcase
+    end
+    if (search_step == 3'd0) begin
+      search_candidates <= queue_valid;
+    end else begin
+      search_candidates <= step_kept;
+    end
+  end
+
+  always_ff @(posedge search_priority_clk) begin
+    search_priority <= {search_priority[5:0], step_value};
+  end
+
+  always_ff @(posedge search_result_clk) begin
+    search_found <= found_through[31];
+    search_slot <= found_slot;
+    search_mask <= found_through;
+  end
+
   always_ff @(posedge clk) begin
-    if (search_active) begin
-      for (int i = 0; i < 32; i++) begin
-        case (search_step)
-          3'd0:    {step_upper[i], step_lower[i]} <= queue_priority[i][7:6];
-          3'd1:    {step_upper[i], step_lower[i]} <= queue_priority[i][5:4];
-          3'd2:    {step_upper[i], step_lower[i]} <= queue_priority[i][3:2];
-          default: {step_upper[i], step_lower[i]} <= queue_priority[i][1:0];
-        endcase
-      end
-      if (search_step == 3'd0) begin
-        search_candidates <= queue_valid;
-      end else begin
-        search_candidates <= step_kept;
-        search_priority <= {search_priority[5:0], step_value};
-      end
-    end
-    if (search_last) begin
-      search_found <= found_through[31];
-      search_slot <= found_slot;
-      search_mask <= found_through;
-    end
     remove_mask <= winner_mask;
   end
 
@@ -475,16 +617,39 @@ module link_tx
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic winner_clk;
+  logic winner_mask_clk;
+
+  clock_gate u_winner_clock_gate (
+    .clk         (clk),
+    .enable      (search_wins | arrival_beats),
+    .test_enable (gate_test),
+    .gated_clk   (winner_clk)
+  );
+
+  clock_gate u_winner_mask_clock_gate (
+    .clk         (clk),
+    .enable      (search_wins | arrival_beats | queue_remove),
+    .test_enable (gate_test),
+    .gated_clk   (winner_mask_clk)
+  );
+
+  always_ff @(posedge winner_clk) begin
     if (search_wins) begin
       winner_slot <= search_slot;
       winner_priority <= search_priority;
-      winner_mask <= search_mask;
-    end else if (arrival_beats) begin
+    end else begin
       winner_slot <= incoming_slot;
       winner_priority <= incoming_priority;
+    end
+  end
+
+  always_ff @(posedge winner_mask_clk) begin
+    if (search_wins) begin
+      winner_mask <= search_mask;
+    end else if (arrival_beats) begin
       winner_mask <= ~queue_valid;
-    end else if (queue_remove) begin
+    end else begin
       winner_mask <= {1'b1, winner_mask[31:1]};
     end
   end
@@ -515,10 +680,17 @@ module link_tx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_kind != READ_NONE) begin
-      buffer_addr <= read_addr;
-    end
+  logic buffer_addr_clk;
+
+  clock_gate u_buffer_addr_clock_gate (
+    .clk         (clk),
+    .enable      (read_kind != READ_NONE),
+    .test_enable (gate_test),
+    .gated_clk   (buffer_addr_clk)
+  );
+
+  always_ff @(posedge buffer_addr_clk) begin
+    buffer_addr <= read_addr;
   end
 
   // A close cancels the reads in flight, or a header read just before it would mark a stale word as
@@ -676,18 +848,48 @@ module link_tx
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Granted packet and fetched words
+  logic send_clk;
+  logic send_word_clk;
+  logic fetched_clk;
+
+  clock_gate u_send_clock_gate (
+    .clk         (clk),
+    .enable      (grant_local),
+    .test_enable (gate_test),
+    .gated_clk   (send_clk)
+  );
+
+  clock_gate u_send_word_clock_gate (
+    .clk         (clk),
+    .enable      (grant_local || read_tag[2] == READ_PAYLOAD),
+    .test_enable (gate_test),
+    .gated_clk   (send_word_clk)
+  );
+
+  clock_gate u_fetched_clock_gate (
+    .clk         (clk),
+    .enable      (read_tag[2] == READ_HEADER),
+    .test_enable (gate_test),
+    .gated_clk   (fetched_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    send_slot <= winner_slot;
+    send_words <= table_words[winner_slot];
+  end
+
+  always_ff @(posedge send_word_clk) begin
     if (grant_local) begin
-      send_slot <= winner_slot;
-      send_words <= table_words[winner_slot];
       send_word <= fetched_word;
-    end else if (read_tag[2] == READ_PAYLOAD) begin
+    end else begin
       send_word <= buffer_rdata;
     end
-    if (read_tag[2] == READ_HEADER) begin
-      fetched_slot <= read_tag_slot[2];
-      fetched_word <= buffer_rdata;
-    end
+  end
+
+  always_ff @(posedge fetched_clk) begin
+    fetched_slot <= read_tag_slot[2];
+    fetched_word <= buffer_rdata;
   end
 
   assign crossing_busy = send_state == SEND_LOCAL;

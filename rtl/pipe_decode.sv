@@ -4,6 +4,8 @@
 // immediate are registered alongside them for EX. Everything that does not depend on register
 // data is settled here: each EX operand becomes a register-data enable plus a constant, and the
 // sequential PC and the jump and branch target are added here, so EX starts from registers.
+// The register-data enables follow the read flags from ID, which also decided the copy reads, so
+// EX masks off the stale output of a copy that was not read.
 // A branch takes rs2 as its second operand, because its target no longer needs the EX adder.
 // Every encoding that RV32I does not define, and fence, ecall, ebreak and the CSR instructions,
 // decodes to a no-op that only advances the PC.
@@ -18,6 +20,8 @@ module pipe_decode
   input  logic [THREAD_BITS-1:0] rr_thread,
   input  logic [PC_BITS-1:2]     rr_pc,
   input  logic [31:0]            rr_instruction,
+  input  logic                   rr_rs1_read,
+  input  logic                   rr_rs2_read,
 
   output logic                   ex_valid,
   output logic [THREAD_BITS-1:0] ex_thread,
@@ -122,9 +126,7 @@ module pipe_decode
     end
   end
 
-  // Operand and result selects
-  logic rs1_zero;
-  logic rs2_zero;
+  // Result selects
   logic arith;
   logic select_less;
   logic select_shift;
@@ -132,8 +134,6 @@ module pipe_decode
   logic select_or;
   logic select_and;
 
-  assign rs1_zero = rr_instruction[19:15] == 5'd0;
-  assign rs2_zero = rr_instruction[24:20] == 5'd0;
   assign arith = is_op || is_op_imm;
   assign select_less = arith && funct3[2:1] == 2'b01;
   assign select_shift = arith && funct3[1:0] == 2'b01;
@@ -177,14 +177,14 @@ module pipe_decode
   always_ff @(posedge clk) begin
     ex_thread <= rr_thread;
     ex_rd <= rr_instruction[11:7];
-    ex_rs2_zero <= rs2_zero;
+    ex_rs2_zero <= !rr_rs2_read;
     ex_imm <= is_branch ? '0 : imm;
     ex_compare_unsigned <= is_branch ? funct3[1] : funct3[0];
     ex_funct3 <= funct3;
     ex_reg_write <= is_lui || is_auipc || is_jal || is_jalr || is_load || arith;
-    ex_a_register <= !(is_lui || is_auipc || rs1_zero);
+    ex_a_register <= rr_rs1_read;
     ex_a_constant <= is_auipc ? {{(32-PC_BITS){1'b0}}, rr_pc, 2'b00} : '0;
-    ex_b_register <= (is_op || is_branch) && !rs2_zero;
+    ex_b_register <= (is_op || is_branch) && rr_rs2_read;
     ex_pc_next <= pc_next;
     ex_target <= target;
     ex_subtract <= select_less || (is_op && funct3 == 3'b000 && funct7[5]);

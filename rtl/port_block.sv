@@ -16,6 +16,7 @@ module port_block
   input  logic        core_rst_n,
   input  logic        port_clk,
   input  logic        port_rst_n,
+  input  logic        gate_test,
   input  logic        io_valid,
   input  logic        io_write,
   // Ports serve every thread alike
@@ -79,11 +80,15 @@ module port_block
   logic [NUM_PORTS-1:0] write_pending;
   logic [NUM_PORTS-1:0] write_request;
   logic [NUM_PORTS-1:0] write_acknowledge_synced;
-  logic [1:0]           write_kind [NUM_PORTS];
-  logic [31:0]          write_data [NUM_PORTS];
-  logic [7:0]           out_shadow [NUM_PORTS];
-  logic [7:0]           dir_shadow [NUM_PORTS];
-  logic [8:0]           match_shadow [NUM_PORTS];
+  // The gated words are packed, so that a word on its own gated clock is a plain register and
+  // not part of a memory
+  // verilator lint_off MULTIDRIVEN
+  logic [NUM_PORTS-1:0][1:0]  write_kind;
+  logic [NUM_PORTS-1:0][31:0] write_data;
+  logic [NUM_PORTS-1:0][7:0]  out_shadow;
+  logic [NUM_PORTS-1:0][7:0]  dir_shadow;
+  logic [NUM_PORTS-1:0][8:0]  match_shadow;
+  // verilator lint_on MULTIDRIVEN
   logic [NUM_PORTS-1:0] event_enable;
   logic [2:0]           event_owner [NUM_PORTS];
   logic [NUM_PORTS-1:0] match_synced;
@@ -110,7 +115,10 @@ module port_block
   logic [NUM_PORTS-1:0] match_hit;
   logic                 snapshot_request;
   logic                 snapshot_acknowledge_synced;
-  logic [31:0]          snapshot_port [NUM_PORTS];
+  // verilator lint_off MULTIDRIVEN
+  logic [NUM_PORTS-1:0][31:0] snapshot_port;
+  // verilator lint_on MULTIDRIVEN
+  logic                 snapshot_port_load;
 
   // Crossing reset, core side
   // The core reopens only after it has seen the port side close, so a core reset of any length
@@ -255,12 +263,19 @@ module port_block
 
   // The held words have no reset, so a reset on either side never changes them while the port
   // side may still be sampling them.
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (staged_accept[p]) begin
-        write_kind[p] <= staged_kind;
-        write_data[p] <= staged_data;
-      end
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_write_word
+    logic word_clk;
+
+    clock_gate u_word_clock_gate (
+      .clk         (core_clk),
+      .enable      (staged_accept[p]),
+      .test_enable (gate_test),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      write_kind[p] <= staged_kind;
+      write_data[p] <= staged_data;
     end
   end
 
@@ -279,16 +294,54 @@ module port_block
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
+  // Shadow gates, each also open for the clear while the port is in reset
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_shadow
+    logic out_clk;
+    logic dir_clk;
+    logic match_clk;
+
+    clock_gate u_out_clock_gate (
+      .clk         (core_clk),
+      .enable      (!port_running_synced || out_load[p] || shift_load[p]),
+      .test_enable (gate_test),
+      .gated_clk   (out_clk)
+    );
+
+    clock_gate u_dir_clock_gate (
+      .clk         (core_clk),
+      .enable      (!port_running_synced || dir_load[p]),
+      .test_enable (gate_test),
+      .gated_clk   (dir_clk)
+    );
+
+    clock_gate u_match_clock_gate (
+      .clk         (core_clk),
+      .enable      (!port_running_synced || match_load[p]),
+      .test_enable (gate_test),
+      .gated_clk   (match_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
       if (!port_running_synced) begin
         out_shadow[p] <= '0;
+      end else begin
+        out_shadow[p] <= shift_load[p] ? staged_data[31:24] : staged_data[7:0];
+      end
+    end
+
+    always_ff @(posedge dir_clk) begin
+      if (!port_running_synced) begin
         dir_shadow[p] <= '0;
+      end else begin
+        dir_shadow[p] <= staged_data[7:0];
+      end
+    end
+
+    always_ff @(posedge match_clk) begin
+      if (!port_running_synced) begin
         match_shadow[p] <= '0;
       end else begin
-        out_shadow[p] <= out_view[p];
-        dir_shadow[p] <= dir_view[p];
-        match_shadow[p] <= match_view[p];
+        match_shadow[p] <= staged_data[8:0];
       end
     end
   end
@@ -358,16 +411,21 @@ module port_block
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_snapshot_core
+    logic word_clk;
+
+    clock_gate u_word_clock_gate (
+      .clk         (core_clk),
+      .enable      (snapshot_load),
+      .test_enable (gate_test),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
         snapshot_core[p] <= '0;
-      end
-    end else begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        if (snapshot_load) begin
-          snapshot_core[p] <= snapshot_port[p];
-        end
+      end else begin
+        snapshot_core[p] <= snapshot_port[p];
       end
     end
   end
@@ -520,11 +578,21 @@ module port_block
     end
   end
 
-  always_ff @(posedge port_clk) begin
-    if (port_active && !snapshot_request && !snapshot_acknowledge_synced) begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        snapshot_port[p] <= shift_in[p];
-      end
+  // Port-side snapshot words, gated on port_clk
+  assign snapshot_port_load = port_active && !snapshot_request && !snapshot_acknowledge_synced;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_snapshot_port
+    logic word_clk;
+
+    clock_gate u_word_clock_gate (
+      .clk         (port_clk),
+      .enable      (snapshot_port_load),
+      .test_enable (gate_test),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      snapshot_port[p] <= shift_in[p];
     end
   end
 

@@ -3,6 +3,7 @@
 module sram_lmem (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        gate_test,
   input  logic        clock_enable,
   input  logic        access,
   input  logic        write,
@@ -13,6 +14,7 @@ module sram_lmem (
 );
 
   logic        macro_clk;
+  logic        output_clk;
   logic [63:0] bit_mask;
   logic [63:0] macro_dout;
   logic        read_pending;
@@ -23,7 +25,8 @@ module sram_lmem (
     clock_enable_q <= clock_enable;
   end
 
-  // The memory neither clocks nor changes in scan shift
+  // The memory neither clocks nor changes in scan shift. The bank enable ends the one-cycle wakeup
+  // path, which has no room for the gate's setup, so the macro's own enable selects the cycles.
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (clock_enable_q & ~test_mode),
@@ -62,10 +65,17 @@ module sram_lmem (
     read_pending <= access & ~write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_dout;
-    end
+  clock_gate u_output_clock_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (gate_test),
+    .gated_clk   (output_clk)
+  );
+
+  // Under test_mode the macro's clock is held off, so its outputs are static and unknown to scan. They
+  // are forced low here, so that capture loads a known value and the shift timing sees a constant.
+  always_ff @(posedge output_clk) begin
+    rdata <= macro_dout & {64{~test_mode}};
   end
 
 endmodule

@@ -15,11 +15,14 @@ module sram_packet (
   input  logic [8:0]  b_addr,
   input  logic [31:0] b_wdata,
   output logic [31:0] b_rdata,
-  input  logic        test_mode
+  input  logic        test_mode,
+  input  logic        gate_test
 );
 
   logic        a_macro_clk;
   logic        b_macro_clk;
+  logic        a_output_clk;
+  logic        b_output_clk;
   logic [31:0] a_macro_dout;
   logic [31:0] b_macro_dout;
   logic        a_read_pending;
@@ -36,17 +39,17 @@ module sram_packet (
     b_clock_enable_q <= b_clock_enable;
   end
 
-  // The memory neither clocks nor changes in scan shift
+  // Each port clocks only for its own access, and neither clocks nor changes in scan shift
   clock_gate u_a_clock_gate (
     .clk         (a_clk),
-    .enable      (a_clock_enable_q & ~test_mode),
+    .enable      (a_clock_enable_q & a_access & ~test_mode),
     .test_enable (1'b0),
     .gated_clk   (a_macro_clk)
   );
 
   clock_gate u_b_clock_gate (
     .clk         (b_clk),
-    .enable      (b_clock_enable_q & ~test_mode),
+    .enable      (b_clock_enable_q & b_access & ~test_mode),
     .test_enable (1'b0),
     .gated_clk   (b_macro_clk)
   );
@@ -92,20 +95,34 @@ module sram_packet (
     a_read_pending <= a_access & ~a_write;
   end
 
-  always_ff @(posedge a_clk) begin
-    if (a_read_pending) begin
-      a_rdata <= a_macro_dout;
-    end
+  clock_gate u_a_output_clock_gate (
+    .clk         (a_clk),
+    .enable      (a_read_pending),
+    .test_enable (gate_test),
+    .gated_clk   (a_output_clk)
+  );
+
+  // Under test_mode the macro's clock is held off, so its outputs are static and unknown to scan. They
+  // are forced low here, so that capture loads a known value and the shift timing sees a constant.
+  always_ff @(posedge a_output_clk) begin
+    a_rdata <= a_macro_dout & {32{~test_mode}};
   end
 
   always_ff @(posedge b_clk) begin
     b_read_pending <= b_access & ~b_write;
   end
 
-  always_ff @(posedge b_clk) begin
-    if (b_read_pending) begin
-      b_rdata <= b_macro_dout;
-    end
+  clock_gate u_b_output_clock_gate (
+    .clk         (b_clk),
+    .enable      (b_read_pending),
+    .test_enable (gate_test),
+    .gated_clk   (b_output_clk)
+  );
+
+  // Under test_mode the macro's clock is held off, so its outputs are static and unknown to scan. They
+  // are forced low here, so that capture loads a known value and the shift timing sees a constant.
+  always_ff @(posedge b_output_clk) begin
+    b_rdata <= b_macro_dout & {32{~test_mode}};
   end
 
 endmodule

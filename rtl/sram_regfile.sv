@@ -3,7 +3,9 @@
 module sram_regfile (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        gate_test,
   input  logic        clock_enable,
+  input  logic        read_clock_enable,
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
@@ -14,6 +16,7 @@ module sram_regfile (
 
   logic        write_clk;
   logic        read_clk;
+  logic        output_clk;
   logic [31:0] macro_dout;
   logic        read_pending;
   logic        clock_enable_q;
@@ -23,17 +26,17 @@ module sram_regfile (
     clock_enable_q <= clock_enable;
   end
 
-  // The memory neither clocks nor changes in scan shift
+  // Each port clocks only for its own access, and neither clocks nor changes in scan shift
   clock_gate u_write_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable_q & ~test_mode),
+    .enable      (clock_enable_q & write_enable & ~test_mode),
     .test_enable (1'b0),
     .gated_clk   (write_clk)
   );
 
   clock_gate u_read_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable_q & ~test_mode),
+    .enable      (clock_enable_q & read_clock_enable & ~test_mode),
     .test_enable (1'b0),
     .gated_clk   (read_clk)
   );
@@ -79,10 +82,18 @@ module sram_regfile (
     read_pending <= read_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_dout;
-    end
+  // Output register at the macro pins, loaded only after a read
+  clock_gate u_output_clock_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (gate_test),
+    .gated_clk   (output_clk)
+  );
+
+  // Under test_mode the macro's clock is held off, so its outputs are static and unknown to scan. They
+  // are forced low here, so that capture loads a known value and the shift timing sees a constant.
+  always_ff @(posedge output_clk) begin
+    read_data <= macro_dout & {32{~test_mode}};
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module sram_route (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        gate_test,
   input  logic        clock_enable,
   input  logic        access,
   input  logic        write,
@@ -16,15 +17,16 @@ module sram_route (
   logic        read_pending;
   logic        clock_enable_q;
 
-  // Registered so that an asynchronous reset never reaches the gate's enable mid-cycle
+  // The out-of-reset term is registered so that an asynchronous reset never reaches the gate's
+  // enable mid-cycle
   always_ff @(posedge clk) begin
     clock_enable_q <= clock_enable;
   end
 
-  // The memory neither clocks nor changes in scan shift
+  // Clocked only for an access, and never in scan shift
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable_q & ~test_mode),
+    .enable      (clock_enable_q & access & ~test_mode),
     .test_enable (1'b0),
     .gated_clk   (macro_clk)
   );
@@ -53,10 +55,20 @@ module sram_route (
     read_pending <= access & ~write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_dout;
-    end
+  // Output register at the macro pins, loaded only after a read
+  logic read_clk;
+
+  clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (gate_test),
+    .gated_clk   (read_clk)
+  );
+
+  // Under test_mode the macro's clock is held off, so its outputs are static and unknown to scan. They
+  // are forced low here, so that capture loads a known value and the shift timing sees a constant.
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_dout & {16{~test_mode}};
   end
 
 endmodule

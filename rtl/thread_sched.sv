@@ -1,16 +1,18 @@
 // Thread contexts, wakeup and issue arbitration
 //
-// Every thread keeps its PC, event vector, state, skip bit and wait resource in registers clocked
-// through its own clock gate, which opens only in a cycle that writes one of them. In each cycle the
-// lowest-numbered waiting thread whose event flag is set fetches its vector. Otherwise the ready
-// threads whose fetch bank is free compete round robin after the last grant, and threads that lost
-// a cycle to a busy bank earlier are served first.
+// Every thread keeps its PC, state, skip bit and wait resource in registers clocked through its own
+// clock gate, which opens only in a cycle that writes one of them, and its event vector behind a
+// second gate that opens only for a vector write. In each cycle the lowest-numbered waiting thread
+// whose event flag is set fetches its vector. Otherwise the ready threads whose fetch bank is free
+// compete round robin after the last grant, and threads that lost a cycle to a busy bank earlier
+// are served first.
 
 module thread_sched
   import tsu_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     gate_test,
   input  logic [NUM_THREADS-1:0]   context_clk,
   output logic [NUM_THREADS-1:0]   context_enable,
 
@@ -228,6 +230,9 @@ module thread_sched
     logic                     cfg_vector_write;
     logic                     cfg_start;
     logic                     cfg_halt;
+    logic                     retire_vector_here;
+    logic                     vector_enable;
+    logic                     vector_clk;
     logic [PC_BITS-1:2]       pc_q;
     logic [PC_BITS-1:2]       vector_q;
     logic [1:0]               state_q;
@@ -245,6 +250,7 @@ module thread_sched
     assign cfg_vector_write = cfg_select[t] && cfg_field == CONTEXT_VECTOR;
     assign cfg_start = cfg_select[t] && cfg_field == CONTEXT_CONTROL && cfg_wdata[1:0] == 2'd1;
     assign cfg_halt = cfg_select[t] && cfg_field == CONTEXT_CONTROL && cfg_wdata[1:0] == 2'd2;
+    assign retire_vector_here = retire_here && retire_vector_write;
 
     assign context_enable[t] = !rst_n
                             || cfg_select[t]
@@ -258,7 +264,6 @@ module thread_sched
     always_ff @(posedge context_clk[t]) begin
       if (!rst_n) begin
         pc_q <= '0;
-        vector_q <= '0;
         state_q <= STATE_HALTED;
         skip_q <= 1'b0;
       end else begin
@@ -270,13 +275,6 @@ module thread_sched
         end
         if (cfg_pc_write) begin
           pc_q <= cfg_wdata[PC_BITS-1:2];
-        end
-
-        if (retire_here && retire_vector_write) begin
-          vector_q <= retire_vector;
-        end
-        if (cfg_vector_write) begin
-          vector_q <= cfg_wdata[PC_BITS-1:2];
         end
 
         if (wake_grant[t] || release_replay) begin
@@ -306,6 +304,26 @@ module thread_sched
         if (skip_clear) begin
           skip_q <= 1'b0;
         end
+      end
+    end
+
+    // Event vector, gated apart because it is written far less often than the rest of the context
+    assign vector_enable = !rst_n || retire_vector_here || cfg_vector_write;
+
+    clock_gate u_vector_clock_gate (
+      .clk         (clk),
+      .enable      (vector_enable),
+      .test_enable (gate_test),
+      .gated_clk   (vector_clk)
+    );
+
+    always_ff @(posedge vector_clk) begin
+      if (!rst_n) begin
+        vector_q <= '0;
+      end else if (cfg_vector_write) begin
+        vector_q <= cfg_wdata[PC_BITS-1:2];
+      end else begin
+        vector_q <= retire_vector;
       end
     end
 

@@ -44,6 +44,11 @@ module tsu_tile #(
 
   import tsu_pkg::*;
 
+  // Register clock gates are open in shift and whenever test mode is on
+  logic gate_test_enable;
+
+  assign gate_test_enable = scan_en | test_mode;
+
   // Domain clocks
   logic core_clock;
   logic link_clock;
@@ -182,6 +187,7 @@ module tsu_tile #(
     .core_rst_n     (core_reset_n),
     .link_clk       (link_clock),
     .link_rst_n     (link_reset_n),
+    .gate_test      (gate_test_enable),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -208,7 +214,7 @@ module tsu_tile #(
     .clk            (core_clock),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
-    .scan_en        (scan_en),
+    .gate_test      (gate_test_enable),
     .io_valid       (io_valid),
     .io_write       (io_write),
     .io_thread      (io_thread),
@@ -232,6 +238,7 @@ module tsu_tile #(
   event_unit u_event_unit (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .gate_test      (gate_test_enable),
     .io_valid       (io_valid),
     .io_write       (io_write),
     .io_thread      (io_thread),
@@ -252,6 +259,7 @@ module tsu_tile #(
     .core_rst_n     (core_reset_n),
     .port_clk       (port_clock),
     .port_rst_n     (port_reset_n),
+    .gate_test      (gate_test_enable),
     .io_valid       (io_valid),
     .io_write       (io_write),
     .io_thread      (io_thread),
@@ -330,6 +338,7 @@ module tsu_tile #(
     .DEPTH         (4),
     .POINTER_RESET (1'b0)
   ) u_rx_free_fifo (
+    .gate_test   (gate_test_enable),
     .write_clk   (core_clock),
     .write_rst_n (core_reset_n),
     .write_clear (rx_core_clear),
@@ -356,6 +365,7 @@ module tsu_tile #(
     .DEPTH         (4),
     .POINTER_RESET (1'b0)
   ) u_rx_desc_fifo (
+    .gate_test   (gate_test_enable),
     .write_clk   (link_clock),
     .write_rst_n (link_reset_n),
     .write_clear (rx_link_clear),
@@ -382,6 +392,7 @@ module tsu_tile #(
     .DEPTH         (4),
     .POINTER_RESET (1'b0)
   ) u_tx_desc_fifo (
+    .gate_test   (gate_test_enable),
     .write_clk   (core_clock),
     .write_rst_n (core_reset_n),
     .write_clear (tx_core_clear),
@@ -408,6 +419,7 @@ module tsu_tile #(
     .DEPTH         (4),
     .POINTER_RESET (1'b0)
   ) u_tx_return_fifo (
+    .gate_test   (gate_test_enable),
     .write_clk   (link_clock),
     .write_rst_n (link_reset_n),
     .write_clear (tx_link_clear),
@@ -453,7 +465,8 @@ module tsu_tile #(
     .b_addr         (rx_core_addr),
     .b_wdata        ('0),
     .b_rdata        (rx_core_rdata),
-    .test_mode      (test_mode)
+    .test_mode      (test_mode),
+    .gate_test      (gate_test_enable)
   );
 
   sram_packet u_tx_buffer (
@@ -471,7 +484,8 @@ module tsu_tile #(
     .b_addr         (tx_link_addr),
     .b_wdata        ('0),
     .b_rdata        (tx_link_rdata),
-    .test_mode      (test_mode)
+    .test_mode      (test_mode),
+    .gate_test      (gate_test_enable)
   );
 
   // Channel ends and the core side of both buffers
@@ -481,6 +495,7 @@ module tsu_tile #(
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
+    .gate_test         (gate_test_enable),
     .io_valid          (io_valid),
     .io_write          (io_write),
     .io_thread         (io_thread),
@@ -538,6 +553,7 @@ module tsu_tile #(
     .clk            (link_clock),
     .rst_n          (link_reset_n),
     .test_mode      (test_mode),
+    .gate_test      (gate_test_enable),
     .lrx_data       (lrx_data),
     .lrx_check      (lrx_check),
     .lrx_valid      (lrx_valid),
@@ -571,6 +587,7 @@ module tsu_tile #(
   link_tx u_link_tx (
     .clk            (link_clock),
     .rst_n          (link_reset_n),
+    .gate_test      (gate_test_enable),
     .link_enable    (link_enable),
     .pass_valid     (pass_valid),
     .pass_start     (pass_start),

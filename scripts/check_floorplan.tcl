@@ -8,6 +8,8 @@ set settings_file [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTIN
 # Targets of the floorplan and scan plan
 set target_utilization 53.0
 set utilization_tolerance 0.5
+set target_core_width 2699.04
+set target_core_height 1285.20
 set target_aspect_ratio 2.1
 set aspect_tolerance 0.1
 set min_channel 40.0
@@ -38,7 +40,8 @@ foreach file [list $settings_file $build/1_synth.odb $build/3_place.odb] {
 }
 source $settings_file
 foreach {name target} [list floorplan_utilization [expr {$target_utilization / 100.0}] \
-  floorplan_aspect_ratio $target_aspect_ratio signal_layer_top $top_signal_layer \
+  floorplan_aspect_ratio $target_aspect_ratio floorplan_core_width $target_core_width \
+  floorplan_core_height $target_core_height signal_layer_top $top_signal_layer \
   supply_pin_layer $supply_layer scan_chain_count $chain_count] {
   if {![info exists $name]} {
     fail "settings: $name is not set"
@@ -82,8 +85,11 @@ set core_height [microns [$core dy]]
 
 # Utilization and outline
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization at the floorplan is %.2f%%, the plan has %.1f%%" $utilization $target_utilization]
+if {$utilization > $target_utilization + $utilization_tolerance} {
+  fail [format "utilization at the floorplan is %.2f%%, the plan has at most %.1f%%" $utilization $target_utilization]
+} elseif {abs($core_width - $target_core_width) > 0.01 || abs($core_height - $target_core_height) > 0.01} {
+  fail [format "core is %.2f x %.2f um, the outline fixed at RTL freeze has %.2f x %.2f um" $core_width \
+    $core_height $target_core_width $target_core_height]
 } else {
   pass [format "utilization at the floorplan %.2f%% (cells %.0f um2, SRAMs %.0f um2, core %.1f x %.1f um)" \
     $utilization $cell_area $macro_area $core_width $core_height]
