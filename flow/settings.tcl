@@ -42,4 +42,7 @@ set cts_setup_margin 0.1
 # and 0.27 ns worse at the first percentile (the plan's section on margins by stage).
 set route_setup_margin 0.3
 set hold_margin 0.05
-set eco_hold_margin 0.02
+# The ECO repairs hold with the flow constraints, whose scan port budgets count from a mean scan_clk arrival
+# a few picoseconds off the shift mode's. The clean build of c37cea3 missed hold in shift at the fast
+# corner by 1.7 ps at scan_in[5], so the ECO keeps 0.04 ns.
+set eco_hold_margin 0.04
