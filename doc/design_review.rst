@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan,
 and who worked concrete cases through it. A second reading of the plan later added the cases SR-1 to
-SR-6, and the review of the release 1.2 power plan added PR-1 to PR-8. Each row gives the failing
+SR-6, the review of the release 1.2 power plan added PR-1 to PR-8, and a review of the gated RTL and its
+flow scripts added PR-9 to PR-14. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument. The results are those of the clean-checkout
 sign-off run in runs/signoff_76b1d32.rst (release 1.0), which ran every bench run on the RTL and on
@@ -221,7 +222,9 @@ the synthesized and final netlists.
      - the tree stage's clock report; ``make clock-report`` on the final views
      - missed: the tree stage of a trial build of 2d9f8e0 (runs/power_recovery.rst, section Trial
        build of 2d9f8e0) estimated core_clk at 3.223 ns latest and 0.673 ns skew, link_clk at
-       3.698 ns and 1.000 ns, against 2.6 and 0.5; the taps moved 64 of the 337 register gates
+       3.698 ns and 1.000 ns, against 2.6 and 0.5; the taps moved 64 of the 337 register gates.
+       With gate clones of eight registers, the best of three tree attempts gave 3.056 / 0.372 and
+       3.568 / 0.873 (section Three tree attempts)
    * - PR-3
      - The plan rejected a register stage on the I/O read as visible to software, but the read has
        the MD stage to spare; the placement chosen instead would take the nets that cross the die
@@ -272,4 +275,56 @@ the synthesized and final netlists.
      - The plan gives the power check's own figures and compares the logic's milliwatts with the
        saving needed.
      - runs/power_area_baseline.rst
+     - corrected in the plan
+   * - PR-9
+     - A context gate lifted up the tree by the taps sees its clock one gate delay (0.18 to
+       0.29 ns) ahead of the event-flag register's, so the clock-gating setup of ``wake_grant``
+       into the context enable is tighter than in release 1.1, on the wakeup path that the plan
+       says has no room for a gate's setup. A miss would drop a woken thread's context update.
+     - medium
+     - None yet. If the gating setup at the context gates loses slack against release 1.1, the
+       context gates stay out of the taps.
+     - sign-off ``slack`` at every ``*context_clock_gate*/GATE`` pin, func, slow corner, against
+       the same pins of the clean build of c37cea3
+     - not yet compared
+   * - PR-10
+     - The thread vector gate, and 22 other gates (context, ``link_rx`` counters, ``link_tx``),
+       have a reset in their enable's cone, against the rule of PR-5. An asynchronously asserted
+       reset reaches the gate's latch untimed. The reset stays asserted for at least one more
+       edge, so the registers are cleared cleanly then.
+     - low
+     - None in the RTL of release 1.2; the plan's rule stands and these gates are listed here.
+     - a netlist check on every gate enable's start points (not written)
+     - open, listed
+   * - PR-11
+     - Two gate enables in ``chan_switch`` (capacity and poison counters) read ``link_clk`` FIFO
+       words, safe only because the FIFO's empty flag masks them. The held-request and read-data
+       gates of ``cfg_port`` take the ``cfg_req`` pin, not a register. The crossing constraints
+       treat any crossing into a gate's enable as held data, so an unmasked one would pass.
+     - low
+     - None in the RTL.
+     - a check that lists crossing end points on gate enable pins (not written)
+     - open, listed
+   * - PR-12
+     - Gated registers with an asynchronous reset whose enable has no reset term keep their
+       initial value in a two-state simulation that starts with the reset already low (for
+       example ``chan_switch`` ``node`` stayed unknown in Icarus). Silicon is not affected.
+     - low
+     - None.
+     - a bench run with random initial values (not run: the bench is locked)
+     - open, listed
+   * - PR-13
+     - Nothing checks after placement that every gate clone still takes its parent's clock,
+       enable and test nets, and a gate whose clock pin is not on a domain root would get a tree
+       of its own below it.
+     - low
+     - None yet.
+     - a structural check at the tree stage (not written); sign-off ``equiv`` on the final netlist
+     - open
+   * - PR-14
+     - The plan called the pipeline stage registers and the timer control registers gated; the RTL
+       gates neither.
+     - low
+     - The plan now says so (section Register clock gates).
+     - reading
      - corrected in the plan

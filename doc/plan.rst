@@ -425,9 +425,8 @@ multiplexer.
      - header registers, FIFO words
      - register, word
    * - core pipeline
-     - thread contexts (as before), SRAM output registers, stage registers that hold while their
-       stage is idle
-     - context, SRAM port, stage
+     - thread contexts (as before), SRAM output registers, thread vectors
+     - context, SRAM port, thread
 
 The rules are the same for every gate.
 
@@ -442,7 +441,8 @@ The rules are the same for every gate.
   register of the domain goes into the gate's enable.
 * Synchronizer stages, crossing pointers, the time base and the registers on the wakeup path stay
   ungated. The wakeup path has no slack for a gate's setup, and the others load in nearly every
-  cycle. The timer compare and control registers load only on a write and are gated.
+  cycle. The timer compare registers load only on a write and are gated. The pipeline stage
+  registers and the timer control registers are not gated in the RTL of release 1.2.
 
 A gated register is one gate deeper in the tree than an ungated neighbour. The gate's delay is
 0.18 to 0.29 ns at the slow corner, against 78 ps and 58 ps left under the insertion limit of
@@ -454,12 +454,16 @@ because a tree net that already drives eight loads takes no more.
 
 So each gate that drives more than eight registers is split after global placement into clones
 with the same enable and test inputs, each driving one group of at most eight neighbouring
-registers from the group's centre. A clone then stands where a leaf buffer of the tree would
-stand, and its registers are about one gate delay less a leaf buffer's delay later than their
-ungated neighbours. The 337 register gates of the RTL become about 885 cells (16,500 um2 more),
-which replace about as many leaf buffers. The tree stage checks the slow corner's insertion
-against 2.6 ns and the skew against 0.5 ns on its own estimate, a margin of 0.1 ns below each
-limit, and the clock report in the final checks judges the routed tree.
+registers from the group's centre, so that no gate needs a tree of its own below it. The register
+gates become 885 cells (16,500 um2 more). The tree builder still takes every gate for a macro and
+builds a separate, deeper tree to the gates, then delays the registers to match it. With clones,
+``core_clk`` came to 3.06 ns and 0.37 ns of skew on the tree stage's estimate and ``link_clk`` to
+3.57 ns and 0.87 ns, the best of three attempts (runs/power_recovery.rst, section Three tree
+attempts). The gated design therefore misses the insertion limit of 2.7 ns, and the tree stage
+reports the miss. A tree built by our own script through the gates, balanced by their Liberty
+delay, is the next step. The tree stage checks the slow corner's insertion against 2.6 ns and the
+skew against 0.5 ns on its own estimate, a margin of 0.1 ns below each limit, and the clock report
+in the final checks judges the routed tree.
 
 The timer evaluates a gate's output from its enable alone. A gate whose enable is held constant low
 by the shift mode's case analysis (the register port's held request, whose enable needs

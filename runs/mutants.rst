@@ -379,3 +379,11 @@ survivors:
 The proofs of the section above (scripts/mutant4_equiv.sby, scripts/mutant103_equiv.sby and their
 cases in tests/cases) were made on the ungated RTL. They no longer match the RTL at 2d9f8e0 and
 were not run again on it, so they stand for release 1.1 only.
+
+On commit 78dec12, which adds the ``test_mode`` term at the SRAM output registers and the test enable
+in the held-request gate's enable, ``make coverage`` gave the same result: 28 of 30 caught over all
+modules and 19 of 20 in control logic, with the same three survivors (18, 20 and 101). No mutant
+of the new terms was drawn. The RTL without the ``test_mode`` term failed the shift-mode placement
+report (the CI run recorded in runs/power_recovery.rst), so a mutant that dropped it would be seen
+there, but the sign-off command's mutant check runs only the bench, where it would survive. Such a
+mutant was not run through the placement report.

@@ -1,20 +1,17 @@
 Where the power and area of release 1.1 go
 ==========================================
 
-The baseline for release 1.2 is meant to come from the clean build of c37cea3
-(runs/rebuild_c37cea3.rst). That build had not reached its final database when this record was
-written, so the figures below come from the database of release 1.1's build 1 (commit ce7ccc1,
-runs/rebuild_739ba40.rst), read on 2026-12-22 with ``make power-area`` of commit 0f38e80
-(``scripts/area_classes.tcl`` on the final database and ``scripts/power_groups.py`` on the sign-off
-power check's per-instance table). That build folder was on a machine that has since been replaced,
-so the figures cannot be read again from it; they are to be read again from the clean build's
-database when it finishes. The power check's ``internal_power_mw`` and ``switching_power_mw`` were
-not copied out before the folder was lost and are not given here.
+The figures come from the clean build of c37cea3 (runs/rebuild_c37cea3.rst), read on 2026-12-22
+with the commands of ``make power-area``: ``scripts/area_classes.tcl`` on its final database and
+``scripts/power_groups.py`` on its sign-off power check's per-instance table. That build failed
+sign-off on one hold endpoint (1.7 ps) and our clock report, so its power and area stand for the
+release's as built, not for a signed-off run. Release 1.1's build 1 gave 80.52 mW and
+1,094,384 um2 on the same workload, within 0.3% of the figures below.
 
 Power
 -----
 
-Sign-off's power check, typical corner, on the workload run: 80.52 mW in all.
+Sign-off's power check, typical corner, on the workload run: 80.326 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -22,31 +19,78 @@ Sign-off's power check, typical corner, on the workload run: 80.52 mW in all.
    * - Figure
      - mW
    * - ``clock_power_mw``
-     - 36.24
+     - 36.037
    * - ``sequential_power_mw``
-     - 35.69
+     - 35.700
    * - ``combinational_power_mw``
-     - 3.63
+     - 3.633
    * - ``macro_power_mw``
-     - 4.96
+     - 4.956
+   * - ``internal_power_mw``
+     - 64.361
+   * - ``switching_power_mw``
+     - 15.948
    * - ``leakage_power_mw``
      - 0.017
-   * - ``internal_power_mw``, ``switching_power_mw``
-     - not recorded (see above)
 
-Largest groups of the per-instance table, by cell class and unit:
+By class of cell, from the per-instance table:
 
-- clock buffers 36.1 mW: ``core_clk`` tree 21.2 mW, ``link_clk`` tree 13.3 mW;
-- flip-flops 35.6 mW: ``u_chan_switch`` 11.1, ``u_link_tx`` 10.8, ``u_core_pipe`` 4.1,
-  ``u_port_block`` 3.5.
+.. list-table::
+   :header-rows: 1
 
-So 89% of the power is the clock trees and the flip-flops that they clock on every edge, which is
-what register clock gating attacks; the SRAMs are 6%.
+   * - Class
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Share
+   * - Clock buffers
+     - 1,614
+     - 23.019
+     - 12.894
+     - 44.7%
+   * - Flip-flops
+     - 8,433
+     - 35.339
+     - 0.295
+     - 44.4%
+   * - SRAMs
+     - 9
+     - 4.944
+     - 0.009
+     - 6.2%
+   * - Repair buffers
+     - 7,427
+     - 0.230
+     - 1.334
+     - 1.9%
+   * - Wire buffers
+     - 2,437
+     - 0.360
+     - 0.707
+     - 1.3%
+   * - Logic
+     - 138,386
+     - 0.282
+     - 0.642
+     - 1.2%
+   * - Hold cells, clock gates, latches, port buffers, ties
+     -
+     - 0.187
+     - 0.067
+     - 0.3%
+
+The cell counts of this table include fillers and other cells without power in the logic row.
+The largest groups are the ``core_clk`` tree (21.0 mW) and the ``link_clk`` tree (13.3 mW), and
+the flip-flops of ``u_chan_switch`` (11.1 mW), ``u_link_tx`` (10.8 mW), ``u_core_pipe`` (4.1 mW)
+and ``u_port_block`` (3.5 mW). The SRAMs' 5.0 mW is nearly all the local-memory banks (4.4 mW).
+So 89% of the power goes into the clock trees and the clock pins of flip-flops that they clock on
+every edge, which is what register clock gating attacks. Switching power on signal nets is under
+4 mW.
 
 Area
 ----
 
-Standard-cell area by class, 1,094,384.4 um2 in all (the sign-off ``cell_area_um2`` figure):
+Standard-cell area by class, 1,094,857.9 um2 in all:
 
 .. list-table::
    :header-rows: 1
@@ -57,43 +101,53 @@ Standard-cell area by class, 1,094,384.4 um2 in all (the sign-off ``cell_area_um
      - Share
    * - Scan flip-flops
      - 8,433
-     - 536,210
+     - 536,224
      - 49.0%
+   * - Flip-flops without scan
+     - 0
+     - 0
+     - 0
    * - Logic
-     -
-     - 306,960
+     - 35,608
+     - 306,991
      - 28.0%
    * - Clock buffers
-     - 1,622
-     - 72,895
-     - 6.7%
-   * - Repair buffers (6,827 of them for fanout)
-     - 7,430
-     - 59,607
+     - 1,615
+     - 72,578
+     - 6.6%
+   * - Repair buffers
+     - 7,427
+     - 59,567
      - 5.4%
    * - Tie cells
      - 7,729
      - 56,094
      - 5.1%
    * - Wire buffers
-     - 2,450
-     - 40,741
+     - 2,436
+     - 40,592
      - 3.7%
    * - Hold cells
-     - 678
-     - 11,039
-     - 1.0%
+     - 737
+     - 12,011
+     - 1.1%
    * - Antenna diodes
-     - 1,446
-     - 7,871
+     - 1,439
+     - 7,833
      - 0.7%
+   * - Port buffers
+     - 234
+     - 1,718
+     - 0.2%
+   * - Clock gates, clock muxes and lock-up latches
+     - 43
+     - 1,250
+     - 0.1%
    * - Synthesis buffers
      - 0
      - 0
      - 0
 
-The figures for flip-flops without scan and for the 21 clock gates were not copied out before the
-folder was lost; they are in neither row above and are not given here.
-The target of 1,000,000 um2 asks for 94,400 um2 less. The flops cannot shrink without cutting
-function; the recirculating multiplexers in the logic, the repair and wire buffers and the tie
+The target of 1,000,000 um2 asks for 94,900 um2 less. The flip-flops cannot shrink without cutting
+function. The recirculating multiplexers in the logic, the repair and wire buffers and the tie
 cells are where area can go.

@@ -166,3 +166,80 @@ gates hold 2,516 flops, about 12 each), so that the tree has fewer gate sinks; e
 its registers' centre before the tree is built; and the tree built through the gates as one
 balanced tree per domain rather than as a tree to the gates with subtrees below them. None of
 these has been run yet.
+
+Shift constraints, outline, shared ties and gate clones (78dec12)
+-----------------------------------------------------------------
+
+CI's shift-mode report at placement had found 564 unconstrained endpoints on the gated RTL. Read on
+the floorplan database, they were of two kinds. The SRAM output registers' data pins had no arrival
+in shift, because every macro's clock is held off under ``test_mode``. And the register port's
+held-request registers carried no clock at all in shift: ``cfg_req`` is held low by case analysis,
+so the gate's enable is a constant 0, and the timer then stops the gate's output although its test
+input is high. The second kind is not flagged by ``check_setup``, so the placement checks now also
+fail on any register clock pin that carries no clock (``tests/cases/place_stopped_gate.sdc`` makes
+them fail). The output registers now load the read data ANDed with ``test_mode`` low, and the
+held-request gate takes the test enable into its enable. On the floorplan database of 78dec12
+both modes then had no stopped clock pin and no unconstrained data pin, and the placement reports
+of both modes passed.
+
+The floorplan had sized the core from the synthesized area, so the gated RTL had come out on a
+smaller die (2666.40 x 1281.42 um). The flow now keeps release 1.1's outline (die 2719.20 x
+1307.88 um), which puts the gated RTL at 50.89% utilization at the floorplan.
+
+Placement of 78dec12, in the working tree of the branch (the commit's own clean build follows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Synthesis
+     - 42,852 cells with buffers, 642,891 um2 without them (release 1.1: 716,164 um2)
+   * - Shared tie cells (20 um bins, first run)
+     - 3,529 of 6,288 tie-high cells removed
+   * - Shared tie cells (40 um bins, kept)
+     - 4,870 of 6,288 tie-high cells removed, about 35,400 um2; the 1,445 tie-low cells all drive SRAM
+       pins and keep their own
+   * - Gate clones
+     - 307 of the register gates split, 535 clones added (16,500 um2), 885 gates in all
+   * - After placement
+     - setup +0.03 ns, 891,263 um2 (release 1.1's clean build: 998,076 um2)
+
+Three tree attempts
+-------------------
+
+Each was run from the placed database above with ``make cts`` and judged on the tree stage's own
+estimate (latest register and skew at the slow corner, against 2.6 ns and 0.5 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - core_clk latest / skew (ns)
+     - link_clk latest / skew (ns)
+   * - First trial of 2d9f8e0 (no clones, taps)
+     - 3.223 / 0.673
+     - 3.698 / 1.000
+   * - 1. Clones, the stock tree, taps (kept in 78dec12)
+     - 3.056 / 0.372
+     - 3.568 / 0.873
+   * - 2. Clones, the gates hung on the register tree after it is built
+     - did not finish
+     - did not finish
+   * - 3. Clones standing in as flip-flops while the tree is built, taps
+     - 3.245 / 1.574
+     - 4.103 / 2.384
+
+The tree builder counts a clock gate as a macro, builds one tree to all of them from the clock mux,
+and then delays the register tree to match (251 delay buffers in attempt 1). That gate tree had 9 to
+10 buffer levels against 7 to 8 for the registers, with an average sink wire of 1,876 um on
+``core_clk``. Attempt 2 took the gates off the roots before the tree and hung each on the net above
+its nearest leaf buffer afterwards. On ``link_clk``, where most registers are gated, the register
+tree's nets had room for fewer gates than there were, and the stage stopped. Attempt 3 let the tree
+see each gate as a flip-flop at its place, then gave the gate that flip-flop's leaf net. A gate on a
+leaf net adds its own delay to its registers (about 0.3 ns at the slow corner with eight loads, from
+Liberty), and the taps then lifted 346 of the 872 gates, which spread the arrivals further. A fourth
+run, with the tree built only from the clock muxes and the gates clustered like registers, was
+stopped in its tree stage when its script was changed, and its log showed 9 to 10 levels on the
+gate tree again. The stock tree with clones came closest, so 78dec12 keeps it. No attempt meets the targets, so the
+gated design misses the insertion limit of 2.7 ns on both large domains.

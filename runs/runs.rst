@@ -247,6 +247,32 @@ named in the first column.
      - 0 (density rules not run)
      - 1,094,384
      - 53.00% at the floorplan
+   * - :doc:`rebuild_c37cea3`
+     - c37cea3 (clean clone, ``make signoff``, not advanced)
+     - routed, three ECO rounds and a fourth with nothing to mend, GDS, sign-off run (SIGNOFF FAIL)
+     - +0.13 / 0 (routed before the ECO: -0.11; sign-off: +0.134)
+     - +0.20 / 0
+     - +8.53 / 0
+     - +18.43 / 0
+     - 15.94
+     - -0.0017 (sign-off, shift fast corner, ``scan_in[5]``)
+     - 0
+     - 0 (density rules not run)
+     - 1,094,858
+     - 53.00% at the floorplan
+   * - :doc:`power_recovery` (78dec12 in the branch's working tree)
+     - 78dec12
+     - placement, then three tree attempts judged on the tree stage's estimate
+     - +0.03 / 0 at placement
+     - at placement, in the same figure
+     -
+     -
+     - placement report clean
+     -
+     -
+     -
+     - 891,263 at placement
+     - 50.89% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
