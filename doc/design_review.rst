@@ -223,8 +223,8 @@ the synthesized and final netlists.
      - missed: the tree stage of a trial build of 2d9f8e0 (runs/power_recovery.rst, section Trial
        build of 2d9f8e0) estimated core_clk at 3.223 ns latest and 0.673 ns skew, link_clk at
        3.698 ns and 1.000 ns, against 2.6 and 0.5; the taps moved 64 of the 337 register gates.
-       With gate clones of eight registers, the best of three tree attempts gave 3.056 / 0.372 and
-       3.568 / 0.873 (section Three tree attempts)
+       With gate clones of eight registers, the tree attempt kept gave 3.056 / 0.372 and
+       3.568 / 0.873 (section Tree attempts)
    * - PR-3
      - The plan rejected a register stage on the I/O read as visible to software, but the read has
        the MD stage to spare; the placement chosen instead would take the nets that cross the die

@@ -242,6 +242,13 @@ shifts a pattern through each chain end to end on the final netlist.
 
 The chains hold 8,433 registers and 18 lock-up latches in all.
 
+The release 1.2 work on main changes the test protocol in two ways that a pattern generator must
+know. Every register clock gate is open while ``test_mode`` or ``scan_en`` is high, so gated
+registers shift and capture like ungated ones, and scan does not test the gate enables. The
+registers behind each SRAM read port load 0 while ``test_mode`` is high, so capture never reads
+SRAM data. Pins, outline and chain count are unchanged. The chain lengths above are release 1.1's;
+those of the release 1.2 work are in its build's ``scan_chains.rpt`` and have not been copied here.
+
 Views
 -----
 

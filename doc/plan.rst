@@ -458,7 +458,7 @@ registers from the group's centre, so that no gate needs a tree of its own below
 gates become 885 cells (16,500 um2 more). The tree builder still takes every gate for a macro and
 builds a separate, deeper tree to the gates, then delays the registers to match it. With clones,
 ``core_clk`` came to 3.06 ns and 0.37 ns of skew on the tree stage's estimate and ``link_clk`` to
-3.57 ns and 0.87 ns, the best of three attempts (runs/power_recovery.rst, section Three tree
+3.57 ns and 0.87 ns, the attempt kept of four (runs/power_recovery.rst, section Tree
 attempts). The gated design therefore misses the insertion limit of 2.7 ns, and the tree stage
 reports the miss. A tree built by our own script through the gates, balanced by their Liberty
 delay, is the next step. The tree stage checks the slow corner's insertion against 2.6 ns and the

@@ -205,8 +205,8 @@ Placement of 78dec12, in the working tree of the branch (the commit's own clean 
    * - After placement
      - setup +0.03 ns, 891,263 um2 (release 1.1's clean build: 998,076 um2)
 
-Three tree attempts
--------------------
+Tree attempts
+-------------
 
 Each was run from the placed database above with ``make cts`` and judged on the tree stage's own
 estimate (latest register and skew at the slow corner, against 2.6 ns and 0.5 ns).
@@ -229,6 +229,12 @@ estimate (latest register and skew at the slow corner, against 2.6 ns and 0.5 ns
    * - 3. Clones standing in as flip-flops while the tree is built, taps
      - 3.245 / 1.574
      - 4.103 / 2.384
+   * - Clean build of 6d154a4 (attempt 1's scripts)
+     - 3.228 / 0.526
+     - 3.569 / 0.866
+   * - 4. As attempt 1, tree buffers 500 um apart instead of 200 um
+     - 2.756 / 0.376
+     - 3.235 / 0.844
 
 The tree builder counts a clock gate as a macro, builds one tree to all of them from the clock mux,
 and then delays the register tree to match (251 delay buffers in attempt 1). That gate tree had 9 to
@@ -243,3 +249,30 @@ run, with the tree built only from the clock muxes and the gates clustered like 
 stopped in its tree stage when its script was changed, and its log showed 9 to 10 levels on the
 gate tree again. The stock tree with clones came closest, so 78dec12 keeps it. No attempt meets the targets, so the
 gated design misses the insertion limit of 2.7 ns on both large domains.
+
+Attempt 4 halved the tree's depth (5 levels on ``core_clock_regs`` against 10 to 11) and took
+0.47 ns off ``core_clk``'s latest register, but left ``link_clk``'s skew where it was. Its setup
+after the tree stage's repair was worse than attempt 1's in the clean build (-1.21 ns against
+-0.71 ns, TNS -7.05 against -3.16 ns), because the skew between gated and ungated registers is what
+the paths see. So 6d154a4 keeps 200 um. In every attempt the taps could lift only a tenth of the
+gates (82 to 119 of 872), because the net above a gate is usually already at the fanout limit. On
+``link_clk``, where 489 gates stand beside 434 ungated registers, the gated half stays late.
+
+Clean build of 6d154a4
+----------------------
+
+``make signoff`` in a fresh clone of commit 6d154a4 with an empty build folder, started at 23:17 on
+2026-12-22. Placement gave +0.03 ns, and the tree stage's estimate is in the table above. After the
+tree stage's repair, setup was -0.71 ns (TNS -3.16 ns) and hold -0.02 ns, with 1,081,112 um2 of
+standard cells. The global route then needed all 50 of its extra iterations and began to drop the
+clock nets' spacing rule to relieve congestion. At 00:39 it was still in its global route, past
+140 extra iterations, and this record was written then; the build ends with the working session,
+so it has no routed database, no sign-off run and no power figure. The trial build of 2d9f8e0 had
+routed globally without extra iterations on the smaller outline and without clones or shared ties,
+so one of those three changes is the likely cause, but the congestion map was not drawn and the
+cause is not known. The placed picture of this build (``placed_6d154a4.png``, supply straps hidden)
+shows the logic packed in the middle of the larger core at the placer's target density, with wide
+empty bands along the west and east edges and full channels between the local-memory banks, which
+points at the fixed density (0.62) on an outline about 4% larger than 53% utilization would give.
+
+.. image:: placed_6d154a4.png

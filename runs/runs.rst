@@ -262,7 +262,7 @@ named in the first column.
      - 53.00% at the floorplan
    * - :doc:`power_recovery` (78dec12 in the branch's working tree)
      - 78dec12
-     - placement, then three tree attempts judged on the tree stage's estimate
+     - placement, then four tree attempts judged on the tree stage's estimate
      - +0.03 / 0 at placement
      - at placement, in the same figure
      -
@@ -282,6 +282,7 @@ The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off r
 :doc:`timing_correlation` compares the flow's timing with sign-off's on one database. The picture
 ``routed.png`` is the final layout of build 1 of run rebuild_739ba40, with supply straps hidden,
 as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows the placed ``link_tx`` of run
-signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249.
+signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249, and ``placed_6d154a4.png`` that of the
+clean build of 6d154a4 (:doc:`power_recovery`).
 
 .. image:: routed.png

@@ -25,21 +25,30 @@ PASS from it is a sign-off.
 Release 1.0 (commit 4e88351) did not rebuild: a clean rebuild of it stopped in the third ECO round
 (runs/rebuild_4e88351.rst).
 
-The RTL and flow on main are release 1.1's (commit c37cea3). The release 1.2 work (register
-clock gates, SRAM access gating; commits 7a76ed1 to 2d9f8e0, planned in doc/plan.rst, section Power
-and activity) was taken back out of the RTL and the clock-tree scripts by the commit after e72bb93, because CI's placement step failed on it: the shift-mode timing report at placement found
-564 unconstrained endpoints (the D pins of the new SRAM output registers, such as
-`u_tx_buffer.b_rdata[*]`, whose SRAM clocks are off in shift). Its trial build also missed the
-insertion and skew targets on the tree stage's estimate (core_clk 3.223 ns and 0.673 ns, link_clk
-3.698 ns and 1.000 ns) and routed with link_clk setup at -0.18 ns (runs/power_recovery.rst). The
-reports of where power and area go (`make power-area`, `make gate-activity`) stay. The power target
-of at most 72 mW and the standard-cell area target of at most 1,000,000 um2 are unmet. The clean
-rebuild of release 1.1 (commit c37cea3) has not finished (runs/rebuild_c37cea3.rst).
+A clean rebuild of release 1.1 (`make signoff` of commit c37cea3 in a fresh clone, not advanced)
+did **not** pass: sign-off's `slack` check failed on one shift-mode hold endpoint at the fast corner
+(-1.7 ps at `scan_in[5]`), and our clock report failed on `core_clk` (skew 0.667 ns, insertion
+2.955 ns at `u_lmem_3`'s clock pin) and `link_clk` (insertion 2.702 ns). Release 1.1 as committed
+therefore does not rebuild to a pass; its margins to the clock limits were a few tens of
+picoseconds (runs/rebuild_c37cea3.rst). The ECO now keeps 0.04 ns of hold margin (commit 6d154a4);
+no clean build of release 1.1 with that change has been run.
+
+The RTL and flow on main are the release 1.2 work (doc/plan.rst, section Power and activity):
+register clock gates, SRAM access gating, SRAM output registers that load 0 under `test_mode`, the
+outline of release 1.1 kept, shared tie cells and register gates split into clones of eight at
+placement (commits 7a76ed1 to 6d154a4). CI's steps pass on it, and it places at +0.03 ns with
+891,263 um2 of standard cells against release 1.1's 998,076 um2. Its clock trees miss the
+insertion limit: of four tree attempts, the one kept gave `core_clk` 3.06 ns and `link_clk` 3.57 ns
+on the tree stage's estimate (the best on `core_clk`, with buffers 500 um apart, 2.76 ns), against
+2.7 ns (runs/power_recovery.rst). Its clean build (commit
+6d154a4) had not passed global route, which needed more than 140 extra iterations, when the
+session ended it, so the release 1.2 work has no routed power or area figure yet.
 
 ## Targets and measured results
 
 Every figure comes from build 1 of commit ce7ccc1 (runs/rebuild_739ba40.rst): the sign-off report of
-its `make signoff`, the release run on its build, and `make final-checks` on its final views.
+its `make signoff`, the release run on its build, and `make final-checks` on its final views. The
+release 1.2 rows also name the other runs that their figures come from.
 
 | Target | Bound | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -54,8 +63,8 @@ its `make signoff`, the release run on its build, and `make final-checks` on its
 | Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.622, link_clk 2.642, port_clk 1.509 ns | the same |
 | Static IR drop per rail | under 3% | routed: VDD 0.12% (1.40 mV), VSS 0.15% (1.79 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/release_1_1.rst |
 | Power | reported | routed: 80.52 mW (typical corner, the workload run) | sign-off `power`, the same |
-| Power, release 1.2 target | at most 72 mW | release 1.1: 80.52 mW; release 1.2: not measured, no routed build of the gated RTL has finished (open) | runs/power_area_baseline.rst; runs/power_recovery.rst |
-| Standard-cell area, release 1.2 target | at most 1,000,000 um2 (`cell_area_um2`) | release 1.1: 1,094,384 um2 routed; release 1.2: not measured routed, 1,055,950 um2 at global route of the trial build of 2d9f8e0 (open) | the same |
+| Power, release 1.2 target | at most 72 mW | release 1.1: 80.52 mW (build 1), 80.33 mW (clean build of c37cea3); release 1.2: not measured, no routed build of the gated RTL has finished (open) | runs/power_area_baseline.rst; runs/power_recovery.rst |
+| Standard-cell area, release 1.2 target | at most 1,000,000 um2 (`cell_area_um2`) | release 1.1: 1,094,384 um2 (build 1), 1,094,858 um2 (clean build of c37cea3); release 1.2: not measured routed; 891,263 um2 at placement and 1,081,112 um2 after the tree stage of the clean build of 6d154a4 (open) | the same |
 | Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.20 x 1307.88 um) | sign-off `goals`, the same |
 | Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, within 0.2% of the corrected plan and about 42% over the first one | sign-off `size`, runs/release_1_1.rst; runs/cell_count.rst |
 
@@ -87,17 +96,20 @@ Closed:
 - `make handoff` writes and reads back every hand-off view: timed again from the hand-off netlist,
   SPEF and SDC, every mode and corner gives sign-off's worst setup and hold slack.
 - The own checks on the routed tile: the four-state reset check, the scan shift simulation through
-  all eight chains, the hold-cell share, the clock report at both corners, utilization at the
-  floorplan of 53.00%, and the congested-route stop. Each script fails on its bad input in
+  all eight chains, the hold-cell share, the clock report at both corners, the outline and utilization at the
+  floorplan (release 1.1's outline, at most 53%), and the congested-route stop. Each script fails on its bad input in
   `tests/cases`.
 
 Open, or not checked:
 
-- Release 1.2 (doc/plan.rst, section Power
-  and activity): the power and area targets are unmet; the gated RTL is out of main until its
-  shift-mode constraints and its clock trees are mended (see above); the I/O read register stage
-  (design review PR-3) is not built, and the mutant proofs of release 1.1 no longer match the
-  gated RTL (runs/mutants.rst, section Gated RTL of release 1.2 work).
+- Release 1.2 (doc/plan.rst, section Power and activity): the power and area targets are
+  unmeasured at sign-off and open, since no routed build of the gated RTL has finished. The clock trees of the gated
+  RTL miss the insertion limit after three attempts (runs/power_recovery.rst, section Three tree
+  attempts), and a tree built through the gates by our own script is the next step. The I/O read
+  register stage (design review PR-3) is not built. Review rows PR-9 to PR-13 are open. Mutants 18,
+  20 and 101 survive on the gated RTL, and the proofs of release 1.1 no longer match it
+  (runs/mutants.rst).
+- Release 1.1 does not rebuild to a pass from its own commit (runs/rebuild_c37cea3.rst).
 
 - The I/O read from the memory stage's address to `io_rdata` in `chan_switch` and `port_block`
   is still the worst path. It crosses the die twice (about 1.9 ns of wire buffers), and the routed
