@@ -275,4 +275,18 @@ shows the logic packed in the middle of the larger core at the placer's target d
 empty bands along the west and east edges and full channels between the local-memory banks, which
 points at the fixed density (0.62) on an outline about 4% larger than 53% utilization would give.
 
+A trial global route of this build's placed database (``make route-trial``'s script, run on a copy
+at 00:41) says otherwise: before the tree it routes with no overflow at 29.5% usage, against 39.3%
+for the global route of the clean build of c37cea3 after its tree::
+
+  Metal2          215817        104642           48.49%             0 /  0 /  0
+  Metal3          377331        171545           45.46%             0 /  0 /  0
+  Total          1745878        515530           29.53%             0 /  0 /  0
+
+So the congestion comes with the tree stage. That stage took the standard cells from 891,263 um2
+to 1,081,112 um2 (+189,800 um2, against +82,700 um2 in the build of c37cea3), because its timing
+repair answered the setup misses that the late gated registers cause (-2.19 ns straight after the
+tree, -0.71 ns after repair). The tree's skew is therefore the first thing to mend, ahead of the
+density.
+
 .. image:: placed_6d154a4.png
