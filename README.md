@@ -40,9 +40,11 @@ placement (commits 7a76ed1 to 6d154a4). CI's steps pass on it, and it places at 
 891,263 um2 of standard cells against release 1.1's 998,076 um2. Its clock trees miss the
 insertion limit: of four tree attempts, the one kept gave `core_clk` 3.06 ns and `link_clk` 3.57 ns
 on the tree stage's estimate (the best on `core_clk`, with buffers 500 um apart, 2.76 ns), against
-2.7 ns (runs/power_recovery.rst). Its clean build (commit
-6d154a4) had not passed global route, which needed more than 140 extra iterations, when the
-session ended it, so the release 1.2 work has no routed power or area figure yet.
+2.7 ns (runs/power_recovery.rst). Its clean build (commit 6d154a4) had not passed global route
+when the session ended it. The route needed more than 140 extra iterations, because the tree
+stage's timing repair of the late gated registers had added 189,800 um2 of cells, while the placed
+database alone routes with no overflow. So the release 1.2 work has no routed power or area figure
+yet.
 
 ## Targets and measured results
 
