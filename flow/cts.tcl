@@ -35,13 +35,35 @@ foreach sram [$block getInsts] {
 }
 detailed_placement
 
+# Register gates
+# Each register gate drives one group of neighbouring registers (the placement's gate clones), so it takes
+# the place of a leaf buffer. The builder would still give each gated net a root and a leaf buffer of its
+# own, two stages deeper than the ungated registers (0.24 ns in the clean build of 6d154a4); those nets
+# are left out, and the gates are the sinks of the tree above them.
+set gated_nets 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set macro_load 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set macro_load 1 }
+  }
+  if {!$macro_load} {
+    cts::set_skip_clock_nets $net
+    incr gated_nets
+  }
+}
+puts "register gate nets left without a tree: $gated_nets"
+
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree as well, so leaf clusters stop at 8 sinks. Trunk buffers every
-# 100 um gave 14 levels and about 3 ns of insertion, so they are spaced 200 um apart. The tree is built
-# without the builder's own rule, because repair_timing stops with ODB-0445 on nets that carry it, and the
-# trunk rule is assigned after repair.
+# Liberty's fanout limit of 8 binds the tree as well, so leaf clusters stop at 8 sinks. Wire delay is small
+# next to a stage's delay here (a buffer takes 0.1 to 0.2 ns at the slow corner), so trunk buffers stand
+# 500 um apart: at 200 um the core tree was 10 to 11 buffers deep, and trial trees of 6d154a4 came about
+# 0.4 ns earlier at 500. The tree is built without the builder's own rule, because repair_timing stops with
+# ODB-0445 on nets that carry it, and the trunk rule is assigned after repair.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers 500 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Fanout limit
 # The builder can still give a small tree's root more loads than the limit (16 on cfg_clock's), so those
@@ -109,7 +131,7 @@ puts [format "cfg_clk balance: %d buffers, mean arrival %.3f ns against %.3f ns 
   $stage [mean_arrival cfg_clk] $balance_target]
 unset_case_analysis [get_ports test_mode]
 
-# Register clock gate taps, then SRAM clock taps
+# SRAM clock taps, then the register skew trim
 # Both steps walk the tree from a clock pin to the buffer above it
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -126,9 +148,9 @@ proc input_loads {net} {
   return $loads
 }
 
-source flow/cts_gate_taps.tcl
 source flow/cts_sram_taps.tcl
 estimate_parasitics -placement
+source flow/cts_skew_trim.tcl
 
 # Insertion and skew on the estimate, against the limits less the stage's margin
 set_case_analysis 0 [get_ports test_mode]

@@ -4,24 +4,36 @@
 # are split here, after global placement, into clones with the same enables, each driving one group of
 # neighbouring registers no larger than a tree leaf and placed at the group's centre. The clock tree then
 # takes every clone as a sink in place of a leaf buffer. Gates that drive an SRAM macro are left alone.
+# A gate's one drive strength is weak: in a trial tree of 6d154a4, a gate whose eight registers lay 0.23 pF of
+# wire apart took 1.15 ns, against about 0.25 ns for a compact group. So a group is also split while its
+# registers spread wider than a tree leaf's cluster.
 
 set block [ord::get_db_block]
 set clone_group_size 8
+# Half-perimeter of a group's register locations, in microns. Trials on the placement of 6d154a4 added 2,516
+# clones at 60 um and 1,513 at 120 um, with the same slack after the tree stage's repair; the tree stage's
+# skew trim mends the slow gates that remain.
+set clone_max_span 120.0
 
-# Groups of at most clone_group_size loads, by halving the set across its wider spread
+# Groups of at most clone_group_size loads within clone_max_span, by halving the set across its wider spread
 proc clone_groups {loads} {
-  global clone_group_size
-  if {[llength $loads] <= $clone_group_size} {
-    return [list $loads]
-  }
+  global clone_group_size clone_max_span
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {double($dx + $dy) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $clone_group_size && $span <= $clone_max_span)} {
+    return [list $loads]
+  }
   set loads [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
-  # The first half is a whole number of groups, so that few groups come out short
-  set groups [expr {([llength $loads] + $clone_group_size - 1) / $clone_group_size}]
-  set split [expr {(($groups + 1) / 2) * $clone_group_size}]
+  if {[llength $loads] > $clone_group_size} {
+    # The first half is a whole number of groups, so that few groups come out short
+    set groups [expr {([llength $loads] + $clone_group_size - 1) / $clone_group_size}]
+    set split [expr {(($groups + 1) / 2) * $clone_group_size}]
+  } else {
+    set split [expr {[llength $loads] / 2}]
+  }
   return [concat [clone_groups [lrange $loads 0 [expr {$split - 1}]]] [clone_groups [lrange $loads $split end]]]
 }
 
@@ -41,9 +53,9 @@ foreach gate [$block getInsts] {
     lassign [$inst getLocation] x y
     lappend loads [list $iterm $x $y]
   }
-  if {$macro_load || [llength $loads] <= $clone_group_size} continue
-
+  if {$macro_load || [llength $loads] == 0} continue
   set groups [clone_groups $loads]
+  if {[llength $groups] == 1} continue
   set clock_net [[$gate findITerm CLK] getNet]
   set enable_net [[$gate findITerm GATE] getNet]
   set test_net [[$gate findITerm SCE] getNet]

@@ -1,0 +1,122 @@
+# Register clock skew trim
+# A register gate has one weak drive strength, so its delay follows its load: 0.3 ns for eight registers
+# close together, 0.63 ns for eight spread over 0.07 pF in a trial tree of the gated design. Other groups
+# sit on short branches of the tree and come early. Each round reads every register's clock arrival by
+# domain and mends the groups in two steps:
+# - a gate whose registers come more than trim_half_width after the median, through a slow stage of its
+#   own, gets a buffer after it, which drives the registers' wire in its place;
+# - the latest group left then sets the top of the window, and a group that starts more than
+#   trim_skew_target before it gets a buffer ahead of its driver, as long as its latest register stays
+#   under the top.
+# Groups that neither step can mend are listed.
+
+set block [ord::get_db_block]
+set trim_domains {core_clk link_clk port_clk}
+set trim_half_width 0.2
+set trim_skew_target 0.45
+set trim_rounds 3
+# A gate is buffered only where its own stage, from its clock input to its latest register, is this slow
+set trim_gate_delay 0.45
+# Above the delay of the buffer put ahead of an early group, so that the group stays under the top
+set trim_early_delay 0.2
+set trim_index 0
+
+set_case_analysis 0 [get_ports test_mode]
+
+# Register clock pins of one domain by the instance that drives their clock net: a dict from driver to a
+# list of {pin arrival}. SRAM clock pins are left to the SRAM taps. Pins stay timing objects throughout,
+# since names with escaped brackets do not read back.
+proc trim_groups {domain} {
+  set groups [dict create]
+  foreach pin [all_registers -clock [get_clocks $domain] -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} continue
+    dict lappend groups $driver [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return $groups
+}
+
+proc trim_arrivals {groups} {
+  set arrivals {}
+  foreach members [dict values $groups] {
+    foreach member $members { lappend arrivals [lindex $member 1] }
+  }
+  return $arrivals
+}
+
+# The clock input of the cell that drives a register clock pin
+proc trim_driver_input {pin} {
+  set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  foreach input [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction==input"] {
+    if {[get_property $input lib_pin_name] in {A CLK}} { return $input }
+  }
+  return ""
+}
+
+proc trim_median {groups} {
+  set arrivals [lsort -real [trim_arrivals $groups]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+  set late_gates 0
+  set early_groups 0
+  set left {}
+  foreach domain $trim_domains {
+    set groups [trim_groups $domain]
+    set median [trim_median $groups]
+    set high [expr {$median + $trim_half_width}]
+    # Late gates first; the latest group that stays sets the top of the window
+    set top $high
+    set stay [dict create]
+    dict for {driver members} $groups {
+      set pins [lmap member $members {lindex $member 0}]
+      set arrivals [lmap member $members {lindex $member 1}]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      set master [[$driver getMaster] getName]
+      set input [trim_driver_input [lindex $pins 0]]
+      set stage_delay [expr {$input eq "" ? 0.0 : $latest - [get_property $input arrival_max_rise]}]
+      if {$latest > $high && [string match sg13g2_*lgcp* $master] && $stage_delay > $trim_gate_delay} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+          -location [lmap value [$driver getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+          -buffer_name clkbuf_trim_late_$trim_index -net_name clknet_trim_late_$trim_index
+        incr trim_index
+        incr late_gates
+        continue
+      }
+      if {$latest > $high} {
+        lappend left [format "%s late %.3f, %.3f ns after its clock input (%s)" [$driver getName] $latest $stage_delay $master]
+      }
+      set top [expr {max($top, $latest)}]
+      dict set stay $driver [list $input $latest [tcl::mathfunc::min {*}$arrivals]]
+    }
+    # Then the groups that come early against that top
+    set low [expr {$top - $trim_skew_target}]
+    dict for {driver group} $stay {
+      lassign $group input latest earliest
+      if {$earliest >= $low} continue
+      if {$input eq "" || $latest + $trim_early_delay > $top} {
+        lappend left [format "%s early %.3f, latest %.3f" [$driver getName] $earliest $latest]
+        continue
+      }
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $input \
+        -location [lmap value [$driver getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+        -buffer_name clkbuf_trim_early_$trim_index -net_name clknet_trim_early_$trim_index
+      incr trim_index
+      incr early_groups
+    }
+    puts [format "skew trim round %d %s: median %.3f ns, window %.3f to %.3f ns" $round $domain $median $low $top]
+  }
+  puts "skew trim round $round: $late_gates gates buffered, $early_groups early groups delayed, [llength $left] groups left"
+  foreach line [lrange $left 0 19] { puts "  left: $line" }
+  estimate_parasitics -placement
+  if {$late_gates + $early_groups == 0} break
+}
+
+foreach domain $trim_domains {
+  set arrivals [lsort -real [trim_arrivals [trim_groups $domain]]]
+  puts [format "skew trim %s: registers from %.3f to %.3f ns" $domain [lindex $arrivals 0] [lindex $arrivals end]]
+}
+unset_case_analysis [get_ports test_mode]
