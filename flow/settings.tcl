@@ -30,7 +30,13 @@ set scan_lockup_cell sg13g2_dllrq_1
 set scan_output_cell sg13g2_and2_1
 
 # Placement
-set place_density 0.62
+# The placer fills its bins to this density and leaves the rest of the core empty. At 0.62 the gated
+# design (about 925,000 um2 after placement, against 998,000 um2 in release 1.1) was packed into the
+# middle of the fixed outline, and after the tree stage the global route of 82ff0b9 needed all 50 extra
+# iterations around the link transmitter's pass-through storage beside the local-memory bank at the lower
+# left (x 700 to 800 um), with nets detoured to 6 mm and -10.6 ns of setup. 0.52 spreads the cells over
+# more of the core's free area (2,346,000 um2 beside the SRAMs).
+set place_density 0.52
 set place_dont_use {sg13g2_sighold sg13g2_dfrbp_2}
 set place_setup_margin 0.0
 set place_max_utilization 70
