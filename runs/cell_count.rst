@@ -1,7 +1,7 @@
 Cell count and NUM_CHANENDS
 ===========================
 
-The first synthesis of the whole RTL sets ``NUM_CHANENDS``. We synthesized the tile flat with Yosys
+The first synthesis of the whole RTL sets ``NUM_CHANENDS``. The tile was synthesized flat with Yosys
 (read_slang, synth -flatten, dfflibmap and abc against the slow standard-cell Liberty at the core
 period) at both ends of the range the specification's sizing allows, from commit 56845fe, with the
 scripts in build/integ (not kept; the commands are below).

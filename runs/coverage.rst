@@ -42,7 +42,7 @@ release is served normally. So the next access must wait behind the old one.
 The ``reset_cfg`` run now builds that case. All eight threads run the same straight-line code of
 96 loads from local-memory bank 3. Eight ready threads retire one instruction per cycle, and a
 register-port access to local memory waits for a cycle with no load or store on its bank, so a
-write to bank 3 crosses into the core and then stays pending. We hold the request for ten
+write to bank 3 crosses into the core and then stays pending. The test holds the request for ten
 ``cfg_clk`` cycles, assert ``cfg_rst_n`` for 100 ns, and raise a read of the neighbouring word in
 the first cycle after the release. The run checks that:
 

@@ -2,7 +2,7 @@ Power grid: Metal5 straps over the cell rows
 ============================================
 
 The first floorplan kept Metal5 to the SRAMs, because straps across the cell rows stopped pdngen.
-We repeated that grid on the floorplan of commit 2366f7c (the counts below are all from that
+That grid was repeated on the floorplan of commit 2366f7c (the counts below are all from that
 floorplan), with 2 um Metal5 straps at a 20 um
 pitch across the whole core beside the Metal1 rails and the TopMetal1 straps::
 
@@ -26,7 +26,7 @@ rails, with the VDD strap in an upright row and the VSS strap in the flipped row
 pair repeats every 16 rows (60.48 um), so every strap always sees the same rails. The straps join
 TopMetal1 at every crossing, and through the TopMetal1 straps every rail.
 
-We also tried straps placed right over rails of their own net. pdngen then either fills the
+Straps placed right over rails of their own net were also tried. pdngen then either fills the
 whole overlap with one via array from Metal1 to Metal5 (a 2,692 um long stack, which closes
 Metal2 to Metal4 under every strap), or with ``-max_columns`` leaves those rails a single via
 stack in the middle of each strap, and without a Metal1 to Metal5 connection it stops with

@@ -16,7 +16,7 @@ The crossing constraints are searched when the SDC is read, before the scan chai
 hops from one domain into a lock-up latch and on into another domain had no bound. In the flow SDC
 ``scan_en`` is free, so they were timed as ordinary paths between two unrelated clocks. The flow
 now reads the crossing constraints again after stitching, and the search passes over endpoints that
-already have their bound. We stopped the attempt after 14 minutes. The second attempt found 11
+already have their bound. The attempt was stopped after 14 minutes. The second attempt found 11
 fewer failing endpoints (1,970) and no scan data pin among the worst.
 
 Supply pins of the repair cells

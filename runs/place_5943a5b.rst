@@ -3,7 +3,7 @@ First placement (commit 5943a5b)
 
 The first run of the flow through placement, on the RTL of commit 5943a5b, gave 44,210 cells before
 scan on a core of 2692.32 x 1285.20 um at 53.00%. Placement ran without timing repair, so the
-slacks below are those of ``repair_design`` alone. We read its database afterwards for the three
+slacks below are those of ``repair_design`` alone. Its database was read afterwards for the three
 questions it raised: the two failing clocks, the congestion that the placer reported, and the reset
 bound in shift.
 
@@ -74,8 +74,8 @@ Routability-driven global placement ran seven rounds and gave up::
   [INFO GPL-0047] Routability iteration weighted routing congestion: 1.2072
   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
 
-The placer's estimate is RUDY, which spreads each net's wire over its bounding box. We dumped the
-same map from the placed database (430 x 207 bins of 6.3 um): 20,895 bins are over 100%, and
+The placer's estimate is RUDY, which spreads each net's wire over its bounding box. The
+same map was dumped from the placed database (430 x 207 bins of 6.3 um): 20,895 bins are over 100%, and
 20,886 of them lie on an SRAM or its 20 um halo, where Metal1 to Metal4 are blocked. Only 9 bins
 in the cell area are over. A trial global route of the same database (in a scratch copy) routed
 with no overflow at all:

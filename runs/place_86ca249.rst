@@ -104,7 +104,7 @@ flow now repairs again once the chains are gone, which gives back 0.08 ns. Note 
   buffer chains of 4 or more: 1, 22 buffers, longest 22
   [INFO RSZ-0026] Removed 68 buffers.
 
-We have not found out which other buffers went, and the second repair hides the effect. Until that
+Which other buffers went is not known, and the second repair hides the effect. Until that
 is understood, removal stays the only step of the flow that changes more than it was asked to.
 
 The shift-mode reset miss of the first placement is gone. In shift the reset pins are tester inputs

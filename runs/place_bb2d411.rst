@@ -12,8 +12,8 @@ After ``repair_design`` the design stood at a WNS of -13.25 ns and a TNS of -16,
        530* | ... |   -7.944 |    -3209.5 |    -9485.4 |   2345 | u_link_tx.group_priority\[2\]\[7\]$_DFF_P_/D
 
 Every one of the worst endpoints was in ``link_tx`` (``table_age``, ``group_priority``), which no
-sizing or buffering can bring within 5% of the link period. We stopped the run after 8.6 minutes
-and moved on to the next commit instead of repairing RTL that was about to change.
+sizing or buffering can bring within 5% of the link period. The run was stopped after 8.6 minutes
+in favour of the next commit instead of repairing RTL that was about to change.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ shift the SRAM clock gates are held off, so the macros' outputs have no launchin
 register's data input is timed from nothing. With the enable, the mux's select comes from a
 clocked register and the endpoint is constrained.
 
-We reverted the change, so the placed design is back at the 86ca249 figures, within the
+The change was reverted, so the placed design is back at the 86ca249 figures, within the
 specification's bound of 5% of the period (-0.43 ns). Taking the 0.25 ns back needs the shift
 constraints to treat the stopped macros' outputs (for example a case value or a disabled arc on the stopped clock gates,
 with its reason), which belongs with the clock-tree work.

@@ -4,7 +4,7 @@ Where the power and area of release 1.1 go
 The figures come from the clean build of c37cea3 (runs/rebuild_c37cea3.rst), read on 2026-12-22
 with the commands of ``make power-area``: ``scripts/area_classes.tcl`` on its final database and
 ``scripts/power_groups.py`` on its sign-off power check's per-instance table. That build failed
-sign-off on one hold endpoint (1.7 ps) and our clock report, so its power and area stand for the
+sign-off on one hold endpoint (1.7 ps) and the project's clock report, so its power and area stand for the
 release's as built, not for a signed-off run. Release 1.1's build 1 gave 80.52 mW and
 1,094,384 um2 on the same workload, within 0.3% of the figures below.
 

@@ -11,7 +11,7 @@ sessions and are not counted.
 Result: SIGNOFF FAIL
 --------------------
 
-Sign-off's ``slack`` check failed on one endpoint, and our clock report failed on both large
+Sign-off's ``slack`` check failed on one endpoint, and the project's clock report failed on both large
 domains. Every other sign-off check passed (28 of 29), and the hand-off views read back equal to
 sign-off.
 
