@@ -37,3 +37,14 @@ foreach {corner scale} $estimate_scale {
     }
   }
 }
+
+# Clock wires
+# The platform estimates every clock wire at 2.49 ohm/um, a thin layer's resistance, but the clock nets are
+# routed on Metal4 and Metal5 (0.63 and 0.68 ohm/um). On 500 um trunk segments that made the tree stage's
+# estimate of the gated design 0.4 to 0.6 ns later than the routed extraction (clean build of a6db8a6: latest
+# link_clk register 3.005 ns on the estimate, 2.397 ns routed), and the tree builder and the skew trim
+# worked from those figures. Clock wires take the two layers' resistance and capacitance, scaled by corner
+# as above.
+foreach corner {slow fast} {
+  set_wire_rc -clock -layers {Metal5 Metal4} -corner $corner
+}

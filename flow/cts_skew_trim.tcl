@@ -24,13 +24,18 @@ set trim_index 0
 set_case_analysis 0 [get_ports test_mode]
 
 # Register clock pins of one domain by the instance that drives their clock net: a dict from driver to a
-# list of {pin arrival}. SRAM clock pins are left to the SRAM taps. Pins stay timing objects throughout,
-# since names with escaped brackets do not read back.
+# list of {pin arrival}. SRAM clock pins count as well, each behind its own gate: in the clean build of
+# a6db8a6 the route table's clock pin, left out of the trim, was the earliest link_clk pin after routing
+# (1.725 ns against 1.810 ns for the earliest register), and it alone took the domain's skew over 0.6 ns.
+# Pins stay timing objects throughout, since names with escaped brackets do not read back.
 proc trim_groups {domain} {
   set groups [dict create]
   foreach pin [all_registers -clock [get_clocks $domain] -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    # A two-port SRAM is listed under both of its clocks, so each of its clock pins counts only in its own
+    if {[[[$iterm getInst] getMaster] isBlock] && $domain ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
     set driver [driver_of [$iterm getNet]]
     if {$driver eq ""} continue
     dict lappend groups $driver [list $pin [get_property $pin arrival_max_rise]]

@@ -6,7 +6,8 @@
 # takes every clone as a sink in place of a leaf buffer. Gates that drive an SRAM macro are left alone.
 # A gate's one drive strength is weak: in a trial tree of 6d154a4, a gate whose eight registers lay 0.23 pF of
 # wire apart took 1.15 ns, against about 0.25 ns for a compact group. So a group is also split while its
-# registers spread wider than a tree leaf's cluster.
+# registers spread wider than a tree leaf's cluster. A scan lock-up latch stays with the register before it
+# in its chain, on the same clone, as the floorplan check requires.
 
 set block [ord::get_db_block]
 set clone_group_size 8
@@ -15,26 +16,51 @@ set clone_group_size 8
 # skew trim mends the slow gates that remain.
 set clone_max_span 120.0
 
-# Groups of at most clone_group_size loads within clone_max_span, by halving the set across its wider spread
-proc clone_groups {loads} {
+# Loads are units of {iterms x y}: a register, or a register with the scan lock-up latch after it, which
+# must stay on its register's clock net. A unit's weight is its pin count.
+proc clone_weight {units} {
+  set weight 0
+  foreach unit $units { incr weight [llength [lindex $unit 0]] }
+  return $weight
+}
+
+# Groups of at most clone_group_size pins within clone_max_span, by halving the set across its wider spread
+proc clone_groups {units} {
   global clone_group_size clone_max_span
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
+  set xs [lmap unit $units {lindex $unit 1}]
+  set ys [lmap unit $units {lindex $unit 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set span [expr {double($dx + $dy) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  if {[llength $loads] == 1 || ([llength $loads] <= $clone_group_size && $span <= $clone_max_span)} {
-    return [list $loads]
+  set weight [clone_weight $units]
+  if {[llength $units] == 1 || ($weight <= $clone_group_size && $span <= $clone_max_span)} {
+    return [list $units]
   }
-  set loads [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
-  if {[llength $loads] > $clone_group_size} {
+  set units [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $units]
+  if {$weight > $clone_group_size} {
     # The first half is a whole number of groups, so that few groups come out short
-    set groups [expr {([llength $loads] + $clone_group_size - 1) / $clone_group_size}]
-    set split [expr {(($groups + 1) / 2) * $clone_group_size}]
+    set groups [expr {($weight + $clone_group_size - 1) / $clone_group_size}]
+    set target [expr {(($groups + 1) / 2) * $clone_group_size}]
   } else {
-    set split [expr {[llength $loads] / 2}]
+    set target [expr {$weight / 2}]
   }
-  return [concat [clone_groups [lrange $loads 0 [expr {$split - 1}]]] [clone_groups [lrange $loads $split end]]]
+  set split 0
+  set taken 0
+  while {$split < [llength $units] - 1} {
+    set next [llength [lindex $units $split 0]]
+    if {$split > 0 && $taken + $next > $target} break
+    incr taken $next
+    incr split
+  }
+  return [concat [clone_groups [lrange $units 0 [expr {$split - 1}]]] [clone_groups [lrange $units $split end]]]
+}
+
+proc driver_of_net {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
 }
 
 set gates_split 0
@@ -46,12 +72,32 @@ foreach gate [$block getInsts] {
   if {$output_net eq "NULL"} continue
   set loads {}
   set macro_load 0
+  set latches {}
+  set unit_of [dict create]
   foreach iterm [$output_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} { set macro_load 1 }
+    if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+      lappend latches $iterm
+      continue
+    }
     lassign [$inst getLocation] x y
-    lappend loads [list $iterm $x $y]
+    dict set unit_of $inst [llength $loads]
+    lappend loads [list [list $iterm] $x $y]
+  }
+  # A lock-up latch joins the register that drives its data input, when that register is on this net
+  foreach iterm $latches {
+    set latch [$iterm getInst]
+    set predecessor [driver_of_net [[$latch findITerm D] getNet]]
+    if {$predecessor ne "" && [dict exists $unit_of $predecessor]} {
+      set index [dict get $unit_of $predecessor]
+      set unit [lindex $loads $index]
+      lset loads $index 0 [concat [lindex $unit 0] [list $iterm]]
+    } else {
+      lassign [$latch getLocation] x y
+      lappend loads [list [list $iterm] $x $y]
+    }
   }
   if {$macro_load || [llength $loads] == 0} continue
   set groups [clone_groups $loads]
@@ -73,9 +119,10 @@ foreach gate [$block getInsts] {
       [$driver findITerm SCE] connect $test_net
       [$driver findITerm GCLK] connect $net
       foreach load $group {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $net
+        foreach iterm [lindex $load 0] {
+          $iterm disconnect
+          $iterm connect $net
+        }
       }
       incr clones_added
     }
