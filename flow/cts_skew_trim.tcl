@@ -4,19 +4,25 @@
 # sit on short branches of the tree and come early. Each round reads every register's clock arrival by
 # domain and mends the groups in two steps:
 # - a gate whose registers come more than trim_half_width after the median, through a slow stage of its
-#   own, gets a buffer after it, which drives the registers' wire in its place;
+#   own, or whose registers' clock slew is over trim_gate_slew, gets a buffer after it, which drives the
+#   registers' wire in its place;
 # - the latest group left then sets the top of the window, and a group that starts more than
 #   trim_skew_target before it gets a buffer ahead of its driver, as long as its latest register stays
 #   under the top.
 # Groups that neither step can mend are listed.
 
 set block [ord::get_db_block]
-set trim_domains {core_clk link_clk port_clk}
+set trim_domains {core_clk link_clk port_clk cfg_clk}
 set trim_half_width 0.2
 set trim_skew_target 0.45
 set trim_rounds 3
 # A gate is buffered only where its own stage, from its clock input to its latest register, is this slow
 set trim_gate_delay 0.45
+# or where its registers' clock slew at the slow corner is over this. Sign-off holds clock pins to 150 ps at
+# the typical corner; in the clean build of a6db8a6 the gates' registers read 0.370 ns at the slow corner
+# where sign-off read 230 ps (a ratio of 1.61), and 1,572 clock pins were over the limit. 0.2 ns here is
+# about 124 ps at the typical corner.
+set trim_gate_slew 0.2
 # Above the delay of the buffer put ahead of an early group, so that the group stays under the top
 set trim_early_delay 0.2
 set trim_index 0
@@ -83,7 +89,9 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
       set master [[$driver getMaster] getName]
       set input [trim_driver_input [lindex $pins 0]]
       set stage_delay [expr {$input eq "" ? 0.0 : $latest - [get_property $input arrival_max_rise]}]
-      if {$latest > $high && [string match sg13g2_*lgcp* $master] && $stage_delay > $trim_gate_delay} {
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+      if {[string match sg13g2_*lgcp* $master] &&
+          (($latest > $high && $stage_delay > $trim_gate_delay) || $slew > $trim_gate_slew)} {
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
           -location [lmap value [$driver getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
           -buffer_name clkbuf_trim_late_$trim_index -net_name clknet_trim_late_$trim_index
