@@ -282,11 +282,13 @@ the synthesized and final netlists.
        into the context enable is tighter than in release 1.1, on the wakeup path that the plan
        says has no room for a gate's setup. A miss would drop a woken thread's context update.
      - medium
-     - None yet. If the gating setup at the context gates loses slack against release 1.1, the
-       context gates stay out of the taps.
-     - sign-off ``slack`` at every ``*context_clock_gate*/GATE`` pin, func, slow corner, against
+     - Since 82ff0b9 the tree no longer lifts register gates: each gate is a sink at a leaf's
+       place, and the skew trim only delays early groups.
+     - setup slack at every ``*context_clock_gate*/GATE`` pin, func mode, on the final database
+       with the flow's extraction at both corners (the extraction rules that sign-off uses), against
        the same pins of the clean build of c37cea3
-     - not yet compared
+     - compared: worst +0.764 ns over 63 pins (the gates and their clones) in the clean build of
+       a6db8a6, against +0.847 ns over 8 pins in c37cea3; 0.083 ns less, met
    * - PR-10
      - The thread vector gate, and 22 other gates (context, ``link_rx`` counters, ``link_tx``),
        have a reset in their enable's cone, against the rule of PR-5. An asynchronously asserted

@@ -452,18 +452,21 @@ tree stage tapped each gate's clock pin from an earlier tree net, reached 3.22 n
 0.67 ns of skew on ``core_clk`` and 3.70 ns and 1.00 ns on ``link_clk`` (runs/power_recovery.rst),
 because a tree net that already drives eight loads takes no more.
 
-So each gate that drives more than eight registers is split after global placement into clones
-with the same enable and test inputs, each driving one group of at most eight neighbouring
-registers from the group's centre, so that no gate needs a tree of its own below it. The register
-gates become 885 cells (16,500 um2 more). The tree builder still takes every gate for a macro and
-builds a separate, deeper tree to the gates, then delays the registers to match it. With clones,
-``core_clk`` came to 3.06 ns and 0.37 ns of skew on the tree stage's estimate and ``link_clk`` to
-3.57 ns and 0.87 ns, the attempt kept of four (runs/power_recovery.rst, section Tree
-attempts). The gated design therefore misses the insertion limit of 2.7 ns, and the tree stage
-reports the miss. A tree built by our own script through the gates, balanced by their Liberty
-delay, is the next step. The tree stage checks the slow corner's insertion against 2.6 ns and the
-skew against 0.5 ns on its own estimate, a margin of 0.1 ns below each limit, and the clock report
-in the final checks judges the routed tree.
+So each gate is split after global placement into clones with the same enable and test inputs,
+each driving one group of at most eight neighbouring registers whose locations span at most 120 um
+(half-perimeter), from the group's centre. A scan lock-up latch stays on the clone that clocks
+the register before it in its chain. A gate has one drive strength, and its delay follows its
+load: about 0.3 ns for a compact group of eight at the slow corner, 1.15 ns for eight spread over
+0.23 pF of wire. The tree stage then builds no tree below a register gate: each gate is a sink of the
+tree above it and takes the place of a leaf buffer, so a gated register is no deeper than an ungated
+one. Trunk buffers stand 500 um apart, since a stage's delay (0.1 to 0.2 ns) is far above the wire's
+at that length, and the tree at 200 um was 10 to 11 buffers deep. A skew trim ends the tree: a gate
+whose own stage takes over 0.45 ns gets a buffer after it, and each group of registers that starts
+more than 0.45 ns before the latest group gets a buffer ahead of its driver. The trials that led
+here are in runs/power_recovery.rst, sections Tree attempts and Tree through the gates. The tree
+stage checks the slow corner's insertion against 2.6 ns and the skew against 0.5 ns on its own
+estimate, a margin of 0.1 ns below each limit, and the clock report in the final checks judges the
+routed tree.
 
 The timer evaluates a gate's output from its enable alone. A gate whose enable is held constant low
 by the shift mode's case analysis (the register port's held request, whose enable needs
@@ -622,6 +625,13 @@ global-route estimate, in sum. The estimates therefore take these factors on cap
      - 1.12 x 1.14 = 1.28
      - 0.88
 
+Clock wires are estimated apart from signal wires. The platform gives them 2.49 ohm/um, a thin
+layer's resistance, but the clock nets are routed on Metal4 and Metal5 (0.63 and 0.68 ohm/um), so
+the estimate takes the two layers' resistance and capacitance at each corner. With the platform's
+figure, the tree stage of the clean build of a6db8a6 read the latest ``link_clk`` register 0.6 ns
+later than the routed extraction did, and the tree builder and the skew trim worked from that
+(runs/power_recovery.rst, section Clock wire estimate).
+
 Cut resistance is set to sign-off's 20 ohms in the estimates as well. The fast corner keeps the
 plain 0.88, since both estimates match the extraction within 4% in sum, and the fast corner is
 where hold is judged, which a lower load makes harder rather than easier.
@@ -635,12 +645,12 @@ itself, without margin. Nets that an ECO round adds or changes have no extractio
 round gives them the placement estimate and reads the extraction again over the nets it covers.
 On the closing run of a05750a a round repaired the last endpoint to +0.008 ns on that estimate, and
 the extraction then read -0.022 ns, so the third and fourth rounds repair setup to a margin of
-0.1 ns. Hold keeps 0.05 ns through the tree and global route stages and 0.02 ns in the ECO.
+0.1 ns. Hold keeps 0.05 ns through the tree and global route stages and 0.04 ns in the ECO (0.02 ns until the clean build of c37cea3 missed shift hold by 1.7 ps).
 
 Margins by stage
 ~~~~~~~~~~~~~~~~
 
-The margin that a stage repairs to is the slack that the next stage takes away. We measured it
+The margin that a stage repairs to is the slack that the next stage takes away. It was measured
 endpoint by endpoint on the release-1.0 build of 76b1d32, func mode at the slow corner, with
 ``flow/endpoint_slack.tcl`` (20,203 endpoints). Each row compares the endpoints that had less than
 1 ns of slack at the earlier stage. A negative delta is slack lost.
@@ -712,7 +722,7 @@ Repeatability
 -------------
 
 The flow runs every stage at a fixed thread count (6 up to placement, 8 from the clock tree on), so
-that a stage given the same input repeats. We compared databases by their DEF sections (component
+that a stage given the same input repeats. Databases were compared by their DEF sections (component
 placement, nets with their wires, special nets and pins) with ``scripts/db_digest.tcl``.
 
 .. list-table::

@@ -290,3 +290,154 @@ tree, -0.71 ns after repair). The tree's skew is therefore the first thing to me
 density.
 
 .. image:: placed_6d154a4.png
+
+Tree through the gates (82ff0b9)
+--------------------------------
+
+The clock path of the latest register in the tree stage of the clean build of 6d154a4 showed where the
+time went: 0.73 ns from the clock port to the clock mux's output, four delay buffers that the tree
+builder's latency balancing put on the trunk (0.40 ns), ten trunk and leaf levels, the gate, and then
+a root and a leaf buffer that the builder gave every gated net of its own (0.24 ns), although no gated
+net has more than eight registers. The stage's log lists 868 clock nets, each gated net with a path
+depth of two. The tree builder builds no tree on a net that is listed with
+``cts::set_skip_clock_nets`` and still walks through it, so each gate stays a sink of the tree above
+it (read in the builder's public source, ``TritonCTS::initOneClockTree``; trial e3's log warns
+CTS-0044 once for each of the 872 listed nets). Trial trees were then run on that build's placed database, with the
+tree stage's script changed by variables, and judged on the stage's own estimate (slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - core_clk latest / skew (ns)
+     - link_clk latest / skew (ns)
+   * - e1: 169 of the 872 gated nets without a tree (names with brackets did not match), buffer at
+       each clock port, trunk buffers 200 um apart
+     - 3.152 / 0.518
+     - 3.425 / 0.712
+   * - e2: as e1, 500 um apart
+     - 2.722 / 0.533
+     - 3.092 / 0.780
+   * - e3: every gated net without a tree, port buffers, 200 um
+     - 2.927 / 0.751
+     - 3.251 / 1.118
+   * - e4: as e3, 500 um
+     - 2.557 / 0.638
+     - 2.966 / 1.190
+   * - e5: as e4, gates also split where their registers spread over 60 um (on the placed database)
+     - 2.439 / 0.483
+     - 2.524 / 0.700
+   * - e6: as e5, the builder's gate clusters at 8 sinks and 60 um
+     - 2.359 / 0.495
+     - 2.561 / 0.814
+
+In e4 the latest ``link_clk`` register sat behind a gate whose eight registers lay 0.23 pF of wire
+apart: the gate (``sg13g2_slgcp_1``, the one drive strength) took 1.15 ns, against about 0.3 ns for a
+compact group. So the placement's gate clones now split a group by spread as well as by count. e5's
+setup right after the tree was -3.18 ns, because the new clones' test and enable pins hung on the
+fanout buffers that placement had built for fewer loads (49 loads on one ``sg13g2_buf_1``); in the
+flow the clones come before placement's electrical repair, so two placements were run with the
+scripts of 82ff0b9 (no port buffers), at two spreads, each through the tree stage with its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spread limit
+     - Clones added
+     - Tree estimate, core / link latest and skew (ns)
+     - After the stage's repair: setup / hold (ns)
+     - Standard cells after the stage (um2)
+   * - 60 um
+     - 2,516
+     - 2.748 / 0.738, 2.665 / 0.799
+     - +0.01 / +0.04
+     - 1,036,411
+   * - 120 um
+     - 1,513
+     - 2.549 / 0.628, 2.739 / 0.918
+     - +0.02 / +0.03
+     - 990,329
+
+Standard-cell area here is the stage's design area less the SRAMs' 1,122,361 um2. 120 um is kept,
+for its smaller area. Setup after the tree stage is now met, where the clean build of 6d154a4 left
+-0.71 ns, and the stage adds about 65,000 um2 instead of 189,800 um2.
+
+The skew still missed, from two tails: groups on short branches of the tree came early, and gates
+whose registers spread over more wire came late. The stage now ends with a skew trim
+(``flow/cts_skew_trim.tcl``): a gate whose own stage takes over 0.45 ns gets a buffer after it, and
+then every group that starts more than 0.45 ns before the latest group left gets a buffer ahead of
+its driver, in up to three rounds. Run on the 120 um trial's repaired database, and then inside that
+trial's tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Buffers added
+     - core_clk registers (ns)
+     - link_clk registers (ns)
+   * - On the repaired database
+     - 2 after gates, 1,623 ahead of early groups
+     - 2.040 to 2.490
+     - 2.110 to 2.597
+   * - Inside the tree stage (before repair)
+     - 2 after gates, 1,941 ahead of early groups
+     - 2.099 to 2.549
+     - 2.123 to 2.641
+
+With the trim inside the stage, the tree estimate read 2.549 ns and 0.450 ns on ``core_clk`` (within
+2.6 and 0.5) and 2.641 ns and 0.517 ns on ``link_clk`` (over both by less than 0.05 ns, inside the
+limits of 2.7 and 0.6), and after repair setup was +0.05 ns and hold +0.03 ns with 1,007,255 um2 of
+standard cells. The late end is now set by gates whose own stage takes 0.35 to 0.39 ns, on branches
+of the tree above them that come late; the trim does not move those. Port buffers were tried in e1
+to e6 only; the core clock mux's output came 0.03 ns earlier with them (0.70 ns in e5 against 0.73 ns
+in the clean build of 6d154a4), so 82ff0b9 does not have them.
+
+Clean build of 82ff0b9: global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of 82ff0b9, started at 02:47 on 2026-12-23, placed and built the tree
+as the 120 um trial did (the same design area after each stage), then stopped in its global route:
+the router used all 50 extra iterations, and the incremental route after the electrical repair kept
+an overflow of 2. A trial of the same tree database (the 120 um trial's, at 7 threads) showed why:
+the route converged after 42 extra iterations at 36.5% usage, but setup on the routed estimate was
+-10.57 ns, because the router had detoured nets around a congested patch (net ``_27279_``, whose
+pins span 460 um of half-perimeter, got 6.3 mm of route guides and 0.67 pF). The congestion report
+of the clean build placed 84 of its 109 overflowing cells at x 700 to 800 um and y 100 to 500 um,
+beside the lower-left local-memory bank, on nets of ``link_tx``'s pass-through storage and its gate
+enables. The placed picture shows the logic packed in the middle of the core at the placer's
+density of 0.62 with wide empty areas at the edges, since the gated design has less cell area than
+release 1.1 in the same outline. Commit a6db8a6 places at a density of 0.52.
+
+Clock wire estimate
+~~~~~~~~~~~~~~~~~~~
+
+At a density of 0.52 the tree stage's estimate got worse (``link_clk`` latest 3.005 ns, skew 0.849
+ns, 3,969 trim buffers), but the routed extraction of the same build read the latest ``link_clk``
+register at 2.397 ns and the latest ``core_clk`` register at 2.181 ns. The platform's estimate gives
+every clock wire 2.49 ohm/um, while the clock nets are routed on Metal4 and Metal5 (0.63 and 0.68
+ohm/um), and the tree builder, the skew trim and the stage's report all used that estimate. Commit
+3db72b0 gives clock wires the two layers' resistance and capacitance at each corner. The tree stage
+on a6db8a6's placed database, without repair, then read (trial g1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - core_clk latest / skew (ns)
+     - link_clk latest / skew (ns)
+     - Trim buffers
+   * - a6db8a6 (clean build)
+     - 2.664 / 0.492
+     - 3.005 / 0.849
+     - 3,969
+   * - with the clock wire estimate of 3db72b0 (trial g1)
+     - 2.258 / 0.396
+     - 2.245 / 0.450
+     - 454
+
+Commit 3db72b0 also counts the SRAM clock pins in the skew trim (in the clean build of a6db8a6 the
+route table's clock pin alone took ``link_clk``'s routed skew from 0.587 ns over its registers to
+0.672 ns), and keeps each scan lock-up latch on the clone of the gate that clocks the register before
+it: in a6db8a6 three latches had landed on other clones of the same gate, which the floorplan
+check fails. A placement with that change passed ``make check-floorplan``.

@@ -273,6 +273,32 @@ named in the first column.
      -
      - 891,263 at placement
      - 50.89% at the floorplan
+   * - :doc:`power_recovery` (clean build of 82ff0b9)
+     - 82ff0b9
+     - global route, stopped: overflow 2 after the electrical repair
+     - worst of all groups -10.57 (``link_tx``, nets detoured by the congested route), TNS of all -1206.68
+     -
+     -
+     -
+     -
+     - -0.24
+     - 2
+     -
+     - 1,007,255 after the tree stage
+     - 50.89% at the floorplan
+   * - :doc:`rebuild_a6db8a6`
+     - a6db8a6
+     - routed, signed off: SIGNOFF FAIL (crossings, clocks)
+     - 0.248 / 0
+     - 0.350 / 0
+     - 8.500 / 0
+     - 18.350 / 0
+     - 15.991
+     - 0.025
+     - 0
+     - 0
+     - 1,052,227
+     - 50.89% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
@@ -283,6 +309,7 @@ The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off r
 ``routed.png`` is the final layout of build 1 of run rebuild_739ba40, with supply straps hidden,
 as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows the placed ``link_tx`` of run
 signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249, and ``placed_6d154a4.png`` that of the
-clean build of 6d154a4 (:doc:`power_recovery`).
+clean build of 6d154a4 (:doc:`power_recovery`). ``routed_a6db8a6.png`` is the final layout of the
+clean build of a6db8a6 (:doc:`rebuild_a6db8a6`).
 
 .. image:: routed.png

@@ -27,7 +27,7 @@ Release 1.0 (commit 4e88351) did not rebuild: a clean rebuild of it stopped in t
 
 A clean rebuild of release 1.1 (`make signoff` of commit c37cea3 in a fresh clone, not advanced)
 did **not** pass: sign-off's `slack` check failed on one shift-mode hold endpoint at the fast corner
-(-1.7 ps at `scan_in[5]`), and our clock report failed on `core_clk` (skew 0.667 ns, insertion
+(-1.7 ps at `scan_in[5]`), and the project's clock report failed on `core_clk` (skew 0.667 ns, insertion
 2.955 ns at `u_lmem_3`'s clock pin) and `link_clk` (insertion 2.702 ns). Release 1.1 as committed
 therefore does not rebuild to a pass; its margins to the clock limits were a few tens of
 picoseconds (runs/rebuild_c37cea3.rst). The ECO now keeps 0.04 ns of hold margin (commit 6d154a4);
@@ -35,16 +35,19 @@ no clean build of release 1.1 with that change has been run.
 
 The RTL and flow on main are the release 1.2 work (doc/plan.rst, section Power and activity):
 register clock gates, SRAM access gating, SRAM output registers that load 0 under `test_mode`, the
-outline of release 1.1 kept, shared tie cells and register gates split into clones of eight at
-placement (commits 7a76ed1 to 6d154a4). CI's steps pass on it, and it places at +0.03 ns with
-891,263 um2 of standard cells against release 1.1's 998,076 um2. Its clock trees miss the
-insertion limit: of four tree attempts, the one kept gave `core_clk` 3.06 ns and `link_clk` 3.57 ns
-on the tree stage's estimate (the best on `core_clk`, with buffers 500 um apart, 2.76 ns), against
-2.7 ns (runs/power_recovery.rst). Its clean build (commit 6d154a4) had not passed global route
-when the session ended it. The route needed more than 140 extra iterations, because the tree
-stage's timing repair of the late gated registers had added 189,800 um2 of cells, while the placed
-database alone routes with no overflow. So the release 1.2 work has no routed power or area figure
-yet.
+outline of release 1.1 kept, shared tie cells, register gates split into clones at placement, and a
+clock tree built through the gates (no tree below a gate, a skew trim at the end of the tree stage).
+Its first clean build to reach sign-off, of commit a6db8a6 (runs/rebuild_a6db8a6.rst), gave
+**SIGNOFF FAIL** on two checks: `crossings` (four FIFO pointer bits that synthesis now names by
+the binary count) and `clocks` (the gates' weak drive gave 1,572 register clock pins up to 230 ps of
+slew at the typical corner, against 150 ps). Every other sign-off check passed, setup +0.248 ns,
+hold +0.025 ns. It measured **65.35 mW** (release 1.1: 80.33 mW) and **1,052,227 um2** of
+standard cells (release 1.1: 1,094,858 um2), and the routed clock trees met the skew and insertion
+limits (`link_clk` 0.587 ns and 2.395 ns). Commits after it list the four crossings, buffer every
+gate whose registers' slew is over 0.2 ns at the slow corner, estimate clock wires at the clock
+layers' resistance, count the SRAM clock pins in the skew trim and keep each scan lock-up latch on
+its register's gate clone; those have been run through the tree stage only, not a full build. The
+four-state reset check fails on the gated RTL, which Icarus does not compile.
 
 ## Targets and measured results
 
@@ -65,8 +68,8 @@ release 1.2 rows also name the other runs that their figures come from.
 | Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.622, link_clk 2.642, port_clk 1.509 ns | the same |
 | Static IR drop per rail | under 3% | routed: VDD 0.12% (1.40 mV), VSS 0.15% (1.79 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/release_1_1.rst |
 | Power | reported | routed: 80.52 mW (typical corner, the workload run) | sign-off `power`, the same |
-| Power, release 1.2 target | at most 72 mW | release 1.1: 80.52 mW (build 1), 80.33 mW (clean build of c37cea3); release 1.2: not measured, no routed build of the gated RTL has finished (open) | runs/power_area_baseline.rst; runs/power_recovery.rst |
-| Standard-cell area, release 1.2 target | at most 1,000,000 um2 (`cell_area_um2`) | release 1.1: 1,094,384 um2 (build 1), 1,094,858 um2 (clean build of c37cea3); release 1.2: not measured routed; 891,263 um2 at placement and 1,081,112 um2 after the tree stage of the clean build of 6d154a4 (open) | the same |
+| Power, release 1.2 target | at most 72 mW | release 1.1: 80.52 mW (build 1), 80.33 mW (clean build of c37cea3); release 1.2: 65.35 mW in the clean build of a6db8a6, which is not signed off (open until a build passes) | sign-off `power`, runs/rebuild_a6db8a6.rst, a6db8a6; runs/power_area_baseline.rst |
+| Standard-cell area, release 1.2 target | at most 1,000,000 um2 (`cell_area_um2`) | release 1.1: 1,094,384 um2 (build 1), 1,094,858 um2 (clean build of c37cea3); release 1.2: 1,052,227 um2 in the clean build of a6db8a6, 52,227 um2 over (open) | the same |
 | Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.20 x 1307.88 um) | sign-off `goals`, the same |
 | Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, within 0.2% of the corrected plan and about 42% over the first one | sign-off `size`, runs/release_1_1.rst; runs/cell_count.rst |
 
@@ -104,12 +107,12 @@ Closed:
 
 Open, or not checked:
 
-- Release 1.2 (doc/plan.rst, section Power and activity): the power and area targets are
-  unmeasured at sign-off and open, since no routed build of the gated RTL has finished. The clock trees of the gated
-  RTL miss the insertion limit after three attempts (runs/power_recovery.rst, section Three tree
-  attempts), and a tree built through the gates by our own script is the next step. The I/O read
-  register stage (design review PR-3) is not built. Review rows PR-9 to PR-13 are open. Mutants 18,
-  20 and 101 survive on the gated RTL, and the proofs of release 1.1 no longer match it
+- Release 1.2 (doc/plan.rst, section Power and activity): no build of the gated RTL is signed
+  off. The clean build of a6db8a6 failed sign-off's `crossings` and `clocks` checks and the
+  four-state reset check (runs/rebuild_a6db8a6.rst); the fixes on main since then have not been
+  through a full build. The area target is missed by 52,227 um2 in that build. The I/O read
+  register stage (design review PR-3) is not built. Review rows PR-9 to PR-13 are open. Mutants
+  18, 20 and 101 survive on the gated RTL, and the proofs of release 1.1 no longer match it
   (runs/mutants.rst).
 - Release 1.1 does not rebuild to a pass from its own commit (runs/rebuild_c37cea3.rst).
 
@@ -123,7 +126,7 @@ Open, or not checked:
 - Placement repeats to within a few cells' orientation between runs, so two clean builds do not
   give identical databases (doc/plan.rst, section Repeatability).
 - The sign-off command's mutant check still counts mutants 4 and 103 as survivors, because its
-  own proof does not decide them. Our proofs start from an all-zero state, and the one for 4 rests
+  own proof does not decide them. The project's proofs start from an all-zero state, and the one for 4 rests
   on cycle models of the clock gate and the route macro.
 - DRC density rules are not switched on in `signoff/tsu_tile.toml`, because the block draws no
   metal or active fill; fill is the chip's (doc/integration.rst). The release run's DRC left out
@@ -158,7 +161,7 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | --- | --- |
 | `make` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make cts`, `make route`, `make eco`, `make finish` | clock trees, global and detailed routing, the four ECO rounds on the routed database, fill and the GDS |
-| `make signoff` | every stage to the GDS, then `signoff run` on all checks with `--record`, our own checks on the final views, and the hand-off views |
+| `make signoff` | every stage to the GDS, then `signoff run` on all checks with `--record`, the project's own checks on the final views, and the hand-off views |
 | `make handoff` | GDS, netlist, abstract LEF, pin order, SPEF, Liberty per corner and SDC per mode in `build/handoff/` (doc/integration.rst) |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make mutants` | the testbench and its mutant check |
