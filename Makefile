@@ -35,14 +35,14 @@ early: $(FLOW_BUILD)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# Every result from the sources to GDS, then the sign-off command, our own checks on the final views and
+# Every result from the sources to GDS, then the sign-off command, the project's own checks on the final views and
 # the hand-off views.
 # Each part runs even when another fails, and the run records its figures in runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 FINAL_CHECKS = RESET_XCHECK_NETLIST=$(FLOW_BUILD)/6_final.v SCAN_NETLIST=$(FLOW_BUILD)/6_final.v \
   HOLD_DB=$(FLOW_BUILD)/6_final.odb CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=$(FLOW_BUILD)/reports/6_final_func_%.spef
 
-# Our own checks run beside the sign-off command, whose DRC takes most of its time. The hand-off views
+# The project's own checks run beside the sign-off command, whose DRC takes most of its time. The hand-off views
 # come last, since their read-back compares slack with sign-off's.
 signoff: finish
 	status=0; mkdir -p build/checks; \

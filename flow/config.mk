@@ -1,4 +1,4 @@
-# ORFS settings for synthesis of tsu_tile; the later stages are our own scripts
+# ORFS settings for synthesis of tsu_tile; the later stages are the project's own scripts
 
 FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_CONFIG_DIR)/..)

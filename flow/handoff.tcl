@@ -61,7 +61,7 @@ switch $view {
 
   parasitics {
     # SPEF
-    # The kit's extraction rules hold one nominal RC model. We extract once and bracket the corners by the
+    # The kit's extraction rules hold one nominal RC model. The block is extracted once and the corners bracketed by the
     # capacitance unit in each file's header, 1.12 pF for slow and 0.88 pF for fast, which is how sign-off
     # times them. A database without routing gets the placement estimate instead, for trials only.
     read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
