@@ -441,3 +441,60 @@ route table's clock pin alone took ``link_clk``'s routed skew from 0.587 ns over
 0.672 ns), and keeps each scan lock-up latch on the clone of the gate that clocks the register before
 it: in a6db8a6 three latches had landed on other clones of the same gate, which the floorplan
 check fails. A placement with that change passed ``make check-floorplan``.
+
+Clean build of 3db72b0
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of 3db72b0 (the clock wire estimate, SRAM pins in the trim and the
+lock-up latches kept with their registers), started at 04:34 on 2026-12-23 and neither advanced nor
+restarted, ended at 06:18 with **SIGNOFF FAIL** on the same two checks as a6db8a6: ``crossings``
+(the four pointer bits, listed from d1c64f3 on) and ``clocks`` (typical-corner slew 252.58 ps,
+1,544 of 8,454 pins over 150 ps; the gate buffering of 5934ff3 is not in this commit). The other 27
+checks passed: setup +0.186 ns (``u_chan_switch.close_valid`` to ``u_chan_switch.io_rdata[2]``),
+hold +0.018 ns, IR drop 0.114%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a6db8a6
+     - 3db72b0
+   * - tree stage estimate, core_clk latest / skew (ns)
+     - 2.664 / 0.492
+     - 2.315 / 0.433
+   * - tree stage estimate, link_clk latest / skew (ns)
+     - 3.005 / 0.849
+     - 2.252 / 0.450
+   * - trim buffers
+     - 3,969
+     - 520
+   * - routed, slow: core_clk min to max (skew), ns
+     - 1.883 to 2.182 (0.298)
+     - 1.768 to 2.139 (0.371)
+   * - routed, slow: link_clk min to max (skew), ns
+     - 1.808 to 2.395 (0.587)
+     - 1.705 to 2.169 (0.464)
+   * - clock tree buffers in the final database
+     - 5,196
+     - 1,745
+   * - ``power_mw``
+     - 65.350
+     - 56.018
+   * - clock power (mW)
+     - 42.589
+     - 33.284
+   * - ``cell_area_um2``
+     - 1,052,227
+     - 1,013,781
+   * - clock buffer area (um2)
+     - 91,700
+     - 60,229
+   * - hold cells (um2)
+     - 16,576
+     - 9,357
+
+The project's checks on its final views: the clock report passed at both corners, the scan shift
+simulation, the hold-cell share (0.92%) and the floorplan check passed (the lock-up latches now sit
+on their registers' clones), and the four-state reset check failed at its RTL stage as in a6db8a6.
+Power is 56.0 mW against the target of 72 mW; the area is 13,781 um2 over 1,000,000 um2, with 2,001
+clock gates (61,720 um2) and 60,229 um2 of clock buffers.

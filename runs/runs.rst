@@ -299,6 +299,19 @@ named in the first column.
      - 0
      - 1,052,227
      - 50.89% at the floorplan
+   * - :doc:`power_recovery` (clean build of 3db72b0)
+     - 3db72b0
+     - routed, signed off: SIGNOFF FAIL (crossings, clocks)
+     - 0.19 / 0
+     - 0.65 / 0
+     - 8.43 / 0
+     - 18.36 / 0
+     - 16.256
+     - 0.018
+     - 0
+     - 0
+     - 1,013,781
+     - 50.89% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.

@@ -46,8 +46,12 @@ standard cells (release 1.1: 1,094,858 um2), and the routed clock trees met the 
 limits (`link_clk` 0.587 ns and 2.395 ns). Commits after it list the four crossings, buffer every
 gate whose registers' slew is over 0.2 ns at the slow corner, estimate clock wires at the clock
 layers' resistance, count the SRAM clock pins in the skew trim and keep each scan lock-up latch on
-its register's gate clone; those have been run through the tree stage only, not a full build. The
-four-state reset check fails on the gated RTL, which Icarus does not compile.
+its register's gate clone. A clean build of 3db72b0, which has the last three of those changes,
+failed the same two sign-off checks and measured **56.02 mW** and **1,013,781 um2**, with routed
+skew 0.371 ns (`core_clk`) and 0.464 ns (`link_clk`) (runs/power_recovery.rst, section Clean build of
+3db72b0). The crossing list and the gate buffering for the clock slew (d1c64f3, 5934ff3) have been
+run on a database and through the tree stage only, not in a full build. The four-state reset check
+fails on the gated RTL, which Icarus does not compile.
 
 ## Targets and measured results
 
@@ -68,8 +72,8 @@ release 1.2 rows also name the other runs that their figures come from.
 | Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.622, link_clk 2.642, port_clk 1.509 ns | the same |
 | Static IR drop per rail | under 3% | routed: VDD 0.12% (1.40 mV), VSS 0.15% (1.79 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/release_1_1.rst |
 | Power | reported | routed: 80.52 mW (typical corner, the workload run) | sign-off `power`, the same |
-| Power, release 1.2 target | at most 72 mW | release 1.1: 80.52 mW (build 1), 80.33 mW (clean build of c37cea3); release 1.2: 65.35 mW in the clean build of a6db8a6, which is not signed off (open until a build passes) | sign-off `power`, runs/rebuild_a6db8a6.rst, a6db8a6; runs/power_area_baseline.rst |
-| Standard-cell area, release 1.2 target | at most 1,000,000 um2 (`cell_area_um2`) | release 1.1: 1,094,384 um2 (build 1), 1,094,858 um2 (clean build of c37cea3); release 1.2: 1,052,227 um2 in the clean build of a6db8a6, 52,227 um2 over (open) | the same |
+| Power, release 1.2 target | at most 72 mW | release 1.1: 80.52 mW (build 1), 80.33 mW (clean build of c37cea3); release 1.2: 65.35 mW in the clean build of a6db8a6 and 56.02 mW in that of 3db72b0, neither signed off (open until a build passes) | sign-off `power`, runs/rebuild_a6db8a6.rst, a6db8a6; runs/power_area_baseline.rst |
+| Standard-cell area, release 1.2 target | at most 1,000,000 um2 (`cell_area_um2`) | release 1.1: 1,094,384 um2 (build 1), 1,094,858 um2 (clean build of c37cea3); release 1.2: 1,052,227 um2 in the clean build of a6db8a6 and 1,013,781 um2 in that of 3db72b0, 13,781 um2 over (open) | the same |
 | Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.20 x 1307.88 um) | sign-off `goals`, the same |
 | Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, within 0.2% of the corrected plan and about 42% over the first one | sign-off `size`, runs/release_1_1.rst; runs/cell_count.rst |
 
@@ -109,9 +113,10 @@ Open, or not checked:
 
 - Release 1.2 (doc/plan.rst, section Power and activity): no build of the gated RTL is signed
   off. The clean build of a6db8a6 failed sign-off's `crossings` and `clocks` checks and the
-  four-state reset check (runs/rebuild_a6db8a6.rst); the fixes on main since then have not been
-  through a full build. The area target is missed by 52,227 um2 in that build. The I/O read
-  register stage (design review PR-3) is not built. Review rows PR-9 to PR-13 are open. Mutants
+  four-state reset check (runs/rebuild_a6db8a6.rst). The clean build of 3db72b0 failed the same
+  two sign-off checks; the fixes for them (d1c64f3, 5934ff3) have not been through a full build.
+  The area target is missed by 13,781 um2 in the build of 3db72b0. The I/O read register stage
+  (design review PR-3) is not built. Review row PR-9 is compared and met; PR-10 to PR-13 are open. Mutants
   18, 20 and 101 survive on the gated RTL, and the proofs of release 1.1 no longer match it
   (runs/mutants.rst).
 - Release 1.1 does not rebuild to a pass from its own commit (runs/rebuild_c37cea3.rst).
