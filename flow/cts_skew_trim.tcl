@@ -25,6 +25,11 @@ set trim_gate_delay 0.45
 set trim_gate_slew 0.2
 # Above the delay of the buffer put ahead of an early group, so that the group stays under the top
 set trim_early_delay 0.2
+# A gate's buffer starts at the smaller size, and takes the larger one where its registers are still late or
+# over trim_gate_slew once estimated. The clean build of 3db72b0 had no buffer after a gate; the larger
+# size alone on every buffered gate of a6db8a6's placement was 469 cells, 11,100 um2.
+set trim_late_cell sg13g2_buf_4
+set trim_late_strong_cell sg13g2_buf_8
 set trim_index 0
 
 set_case_analysis 0 [get_ports test_mode]
@@ -90,9 +95,15 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
       set input [trim_driver_input [lindex $pins 0]]
       set stage_delay [expr {$input eq "" ? 0.0 : $latest - [get_property $input arrival_max_rise]}]
       set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+      if {$master eq $trim_late_cell && [string match clkbuf_trim_late_* [$driver getName]] &&
+          ($latest > $high || $slew > $trim_gate_slew)} {
+        replace_cell [get_cells [$driver getName]] $trim_late_strong_cell
+        incr late_gates
+        continue
+      }
       if {[string match sg13g2_*lgcp* $master] &&
           (($latest > $high && $stage_delay > $trim_gate_delay) || $slew > $trim_gate_slew)} {
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        insert_buffer -buffer_cell $trim_late_cell -load_pins $pins \
           -location [lmap value [$driver getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
           -buffer_name clkbuf_trim_late_$trim_index -net_name clknet_trim_late_$trim_index
         incr trim_index
@@ -122,11 +133,29 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     }
     puts [format "skew trim round %d %s: median %.3f ns, window %.3f to %.3f ns" $round $domain $median $low $top]
   }
-  puts "skew trim round $round: $late_gates gates buffered, $early_groups early groups delayed, [llength $left] groups left"
+  puts "skew trim round $round: $late_gates gates buffered or their buffers enlarged, $early_groups early groups delayed, [llength $left] groups left"
   foreach line [lrange $left 0 19] { puts "  left: $line" }
   estimate_parasitics -placement
   if {$late_gates + $early_groups == 0} break
 }
+
+# The size check again, for buffers put in by the last round
+set enlarged 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $trim_late_cell || ![string match clkbuf_trim_late_* [$inst getName]]} continue
+  set loads [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]] -filter "direction==input"]
+  set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max_rise}]]
+  if {$slew > $trim_gate_slew} {
+    replace_cell [get_cells [$inst getName]] $trim_late_strong_cell
+    incr enlarged
+  }
+}
+if {$enlarged > 0} { estimate_parasitics -placement }
+set sizes [dict create $trim_late_cell 0 $trim_late_strong_cell 0]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_trim_late_* [$inst getName]]} { dict incr sizes [[$inst getMaster] getName] }
+}
+puts "skew trim: $enlarged buffers enlarged after the last round; gate buffers by size: $sizes"
 
 foreach domain $trim_domains {
   set arrivals [lsort -real [trim_arrivals [trim_groups $domain]]]

@@ -13,8 +13,10 @@ set block [ord::get_db_block]
 set clone_group_size 8
 # Half-perimeter of a group's register locations, in microns. Trials on the placement of 6d154a4 added 2,516
 # clones at 60 um and 1,513 at 120 um, with the same slack after the tree stage's repair; the tree stage's
-# skew trim mends the slow gates that remain.
-set clone_max_span 120.0
+# skew trim mends the slow gates that remain, with a buffer after the gate. A buffer is smaller than a gate
+# clone (14.5 or 23.6 um2 against 30.8 um2). Grouped as here, the registers of 3db72b0's placement
+# take 1,985 gates at 120 um, 1,600 at 160 um and 1,375 at 200 um.
+set clone_max_span 200.0
 
 # Loads are units of {iterms x y}: a register, or a register with the scan lock-up latch after it, which
 # must stay on its register's clock net. A unit's weight is its pin count.

@@ -3,12 +3,17 @@
 # release 1.1, 56,000 um2 or 5% of the cell area, nearly all on the reset pins of registers without a reset.
 # After global placement the pins of each tie kind are grouped by position, at most the fanout limit to a
 # group and all inside one square of the bin size, and each group keeps one tie cell at its pins' centre.
-# Pins on an SRAM macro or a port keep their own cells. Detailed placement legalizes the kept cells.
+# Pins on a port keep their own cells. Detailed placement legalizes the kept cells.
+# SRAM pins are grouped too, by the pin's own position on the macro edge, never with register pins. The
+# clean build of 3db72b0 kept 1,656 tie cells of their own on unused SRAM inputs (the test interface and
+# the masks held open), 12,022 um2, against 1,261 tie cells shared by 6,064 register and latch pins.
+# The bin was 40 um in that build, where 167 tie cells were left with a single register pin; a tie
+# carries no signal, so the wider bin costs only a short wire.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tie_fanout 8
-set tie_bin [expr {int(40.0 * $dbu)}]
+set tie_bin [expr {int(80.0 * $dbu)}]
 
 foreach tie_master_name {sg13g2_tielo sg13g2_tiehi} {
   set bins [dict create]
@@ -28,9 +33,18 @@ foreach tie_master_name {sg13g2_tielo sg13g2_tiehi} {
     if {[llength $loads] != 1} continue
     set load [lindex $loads 0]
     set load_inst [$load getInst]
-    if {[[$load_inst getMaster] isBlock] || [$load_inst isFixed]} continue
-    lassign [$load_inst getLocation] x y
-    set key [expr {$x / $tie_bin}],[expr {$y / $tie_bin}]
+    if {[[$load_inst getMaster] isBlock]} {
+      # An SRAM pin by its own position; its bins are apart from the registers'
+      set box [$load getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set key sram,[expr {$x / $tie_bin}],[expr {$y / $tie_bin}]
+    } elseif {[$load_inst isFixed]} {
+      continue
+    } else {
+      lassign [$load_inst getLocation] x y
+      set key [expr {$x / $tie_bin}],[expr {$y / $tie_bin}]
+    }
     dict lappend bins $key [list $inst $net $load $x $y]
   }
   set removed 0

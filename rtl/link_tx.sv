@@ -569,13 +569,20 @@ module link_tx
     .gated_clk   (search_result_clk)
   );
 
+  // Unpacked copy of the priorities for the loop below: Icarus takes no part-select of a packed
+  // array under a loop index. Wires only, so synthesis gives the same netlist.
+  logic [7:0] priority_word [32];
+  for (genvar i = 0; i < 32; i++) begin : g_priority_word
+    assign priority_word[i] = queue_priority[i];
+  end
+
   always_ff @(posedge search_clk) begin
     for (int i = 0; i < 32; i++) begin
       case (search_step)
-        3'd0:    {step_upper[i], step_lower[i]} <= queue_priority[i][7:6];
-        3'd1:    {step_upper[i], step_lower[i]} <= queue_priority[i][5:4];
-        3'd2:    {step_upper[i], step_lower[i]} <= queue_priority[i][3:2];
-        default: {step_upper[i], step_lower[i]} <= queue_priority[i][1:0];
+        3'd0:    {step_upper[i], step_lower[i]} <= priority_word[i][7:6];
+        3'd1:    {step_upper[i], step_lower[i]} <= priority_word[i][5:4];
+        3'd2:    {step_upper[i], step_lower[i]} <= priority_word[i][3:2];
+        default: {step_upper[i], step_lower[i]} <= priority_word[i][1:0];
       endcase
     end
     if (search_step == 3'd0) begin

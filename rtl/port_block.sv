@@ -279,6 +279,13 @@ module port_block
     end
   end
 
+  // Unpacked copy of the held words for the per-port loops below: Icarus takes no part-select of a
+  // packed array under a loop index. Wires only, so synthesis gives the same netlist.
+  logic [31:0] write_word [NUM_PORTS];
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_write_word_copy
+    assign write_word[p] = write_data[p];
+  end
+
   // Register copies for reads, staged write included
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -512,18 +519,18 @@ module port_block
         if (write_apply[p]) begin
           case (write_kind[p])
             KIND_OUT: begin
-              pin_out[p] <= write_data[p][7:0];
+              pin_out[p] <= write_word[p][7:0];
             end
             KIND_DIR: begin
-              pin_enable[p] <= write_data[p][7:0];
+              pin_enable[p] <= write_word[p][7:0];
             end
             KIND_MATCH: begin
-              match_value[p] <= write_data[p][7:0];
-              match_differ[p] <= write_data[p][8];
+              match_value[p] <= write_word[p][7:0];
+              match_differ[p] <= write_word[p][8];
             end
             KIND_SHIFT: begin
-              pin_out[p] <= write_data[p][7:0];
-              shift_out[p] <= write_data[p][31:8];
+              pin_out[p] <= write_word[p][7:0];
+              shift_out[p] <= write_word[p][31:8];
               shift_count[p] <= 2'd3;
             end
           endcase
