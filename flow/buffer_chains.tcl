@@ -3,6 +3,8 @@
 set block [ord::get_db_block]
 set min_chain 4
 if {![info exists chain_estimate]} { set chain_estimate -placement }
+# The repair after a removal aims at the margin of the stage that sources this: placement's unless set
+if {![info exists chain_setup_margin]} { set chain_setup_margin $place_setup_margin }
 
 proc is_buffer {inst} {
   return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
@@ -61,7 +63,7 @@ if {[llength $chain_names]} {
   # The chains were there to isolate loads from a critical net, so that net is repaired again without them,
   # by sizing and cloning only. With buffering allowed, this second pass strung 35 buffers in series on
   # the worst core_clk path at placement (u_chan_switch.allocated to the thread states, -0.80 ns).
-  repair_timing -setup -setup_margin $place_setup_margin -max_utilization $place_max_utilization -skip_buffering \
+  repair_timing -setup -setup_margin $chain_setup_margin -max_utilization $place_max_utilization -skip_buffering \
     -verbose
   puts "after repairing again:"
   report_worst_slack -max

@@ -180,6 +180,7 @@ repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $place_max
 # Setup repair here strung 31 buffers, each driving only the next, on a side branch of the worst
 # path of the first clean run (u_chan_switch.order_read_pointer to tx_addr, 3.5 ns of the path and
 # -0.70 ns of slack), as it does at placement. They are removed and the path repaired again.
+set chain_setup_margin $cts_setup_margin
 source flow/buffer_chains.tcl
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
@@ -229,5 +230,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "clock trunk rule on $trunk_nets nets"
+
+# Every gate clone on its gate's clock, enable and test enable, through the tree and repair buffers
+source flow/check_clones.tcl
+check_clones [ord::get_db_block]
 
 write_db $build/4_cts.odb

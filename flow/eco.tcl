@@ -7,6 +7,7 @@ set to $::env(FLOW_ECO_TO)
 source flow/settings.tcl
 source flow/constraints.tcl
 source flow/route_incremental.tcl
+source flow/eco_legalize.tcl
 
 read_db $build/$from.odb
 source flow/corners.tcl
@@ -85,10 +86,7 @@ puts "with the estimate on nets without extraction:"
 report_worst_slack -max
 
 # Cells before the edits, by name: master and location
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set cells_before [eco_cells $block]
 # The last round first makes the targeted edits of flow/eco_targets.tcl: buffers in front of SRAM clock pins
 # that lead their domain by too much, and in front of SRAM inputs over their slew limit
 set final_round [info exists ::env(FLOW_ECO_FINAL)]
@@ -129,55 +127,12 @@ if {!$final_round} {
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
 
-# Legalization of the edits alone
-# Every cell that the repairs neither added nor resized is locked while the detailed placer runs, so that only
-# new and resized cells move. In the clean rebuild of release 1.0 the third round's detailed placement moved
-# cells that repair had not touched (681 um in all, up to 21 um), which ripped up 224 nets against 15 in the
-# release run, and the incremental route that followed ended congested.
-set locked {}
-set movable 0
-set before_legalization [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set before_legalization $name [$inst getLocation]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    incr movable
-  }
-}
+# Legalization of the edits alone (flow/eco_legalize.tcl)
+lassign [eco_lock_unchanged $block $cells_before] locked movable before_legalization
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_unlock $locked
 check_placement -verbose
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set moved_unchanged 0
-set moved 0
-set moved_total 0.0
-set moved_max 0.0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  lassign [dict get $before_legalization $name] x0 y0
-  lassign [$inst getLocation] x1 y1
-  if {$x0 == $x1 && $y0 == $y1} continue
-  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    incr moved_unchanged
-  } else {
-    incr moved
-    set moved_total [expr {$moved_total + $distance}]
-    set moved_max [expr {max($moved_max, $distance)}]
-  }
-}
-puts [format "ECO: %d new or resized cells legalized; %d of them moved, %.1f um in all, up to %.1f um;\
-  %d unchanged cells moved" $movable $moved $moved_total $moved_max $moved_unchanged]
-if {$moved_unchanged > 0} {
-  write_db $build/${to}_failed.odb
-  error "ECO: legalization moved $moved_unchanged cells that the repairs did not touch"
-}
+eco_legalization_check $block $cells_before $before_legalization $movable $build/${to}_failed.odb
 
 # Wires of changed nets
 set changed 0
@@ -191,6 +146,23 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "ECO: $changed nets new or changed"
+
+# A round whose repairs changed nothing does not start the router
+set cells_changed 0
+set cells_now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set cells_now $name 1
+  if {![eco_unchanged $cells_before $inst]} { incr cells_changed }
+}
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_now $name]} { incr cells_changed }
+}
+if {$changed == 0 && $cells_changed == 0} {
+  puts "ECO: the repairs changed no cell and no net, so the router is not started and the routed database is kept"
+  write_db $build/$to.odb
+  return
+}
 end_incremental_route $to "ECO incremental global route"
 
 # Detailed route and antennas
@@ -215,22 +187,17 @@ if {![string is integer -strict $antenna_nets]} {
 # The diodes' nets are routed again by the antenna repair's own incremental global route, which starts from
 # the guides that the checked route above left; its output is read for the router's congestion warning too.
 if {$antenna_nets > 0} {
-  utl::teeStringBegin
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  set antenna_log [utl::teeStringEnd]
-  if {[regexp {GRT-0115} $antenna_log]} {
-    write_db $build/${to}_failed.odb
-    error "ECO antenna repair: its incremental global route ended congested (GRT-0115)"
-  }
+  repair_antennas_checked $to "ECO antenna repair" 1
   global_connect
   set violations [route_eco]
 }
-set antenna_nets [check_antennas -report_file $build/reports/${to}_antenna.rpt]
+set antenna_nets [antenna_count $build/reports/${to}_antenna.rpt]
 puts "ECO: router violations $violations, antenna violations on $antenna_nets nets"
 if {$violations > 0} {
   write_db $build/${to}_failed.odb
   error "ECO detailed route did not converge: $violations violations, see $build/reports/${to}_drc.rpt"
 }
+antenna_check $to "ECO" $antenna_nets $build/reports/${to}_antenna.rpt
 
 puts "after the ECO, with the routed stage's extraction on unchanged nets:"
 report_worst_slack -max

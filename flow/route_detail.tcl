@@ -2,6 +2,7 @@
 
 set build $::env(FLOW_BUILD)
 source flow/settings.tcl
+source flow/route_incremental.tcl
 
 read_db $build/5_1_global.odb
 set_thread_count $::env(FLOW_THREADS)
@@ -31,7 +32,7 @@ if {![string is integer -strict $antenna_nets]} {
 }
 puts "antenna violations after detailed route: $antenna_nets nets"
 if {$antenna_nets > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  repair_antennas_checked 5_route "detailed route antenna repair" 1
   global_connect
   set violations [route_in_detail]
   puts "router violations after the antenna round: $violations"

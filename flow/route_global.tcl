@@ -77,6 +77,7 @@ report_tns
 # here aims at what sign-off times
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $place_max_utilization -verbose
 set chain_estimate -global_routing
+set chain_setup_margin $route_setup_margin
 source flow/buffer_chains.tcl
 repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_utilization -verbose
 global_route -start_incremental -allow_congestion
@@ -91,13 +92,7 @@ report_worst_slack -min
 report_tns
 
 # Antenna repair
-utl::teeStringBegin
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-set antenna_log [utl::teeStringEnd]
-if {[regexp {GRT-0115} $antenna_log]} {
-  write_db $build/5_1_global_failed.odb
-  error "global route antenna repair: its incremental global route ended congested (GRT-0115)"
-}
+repair_antennas_checked 5_1_global "global route antenna repair" 5
 global_connect
 check_antennas
 

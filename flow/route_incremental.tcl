@@ -55,3 +55,39 @@ proc end_incremental_route {stage what {mend 0}} {
   }
   return $rerouted
 }
+
+# Antenna repair whose own incremental global route stops on congestion
+# At global route, repair_antennas reroutes the nets that get a diode and reports a congested route only as
+# GRT-0115 in its output, so the stage stops on that message. On a detailed-routed database it inserts the
+# diodes without a global route of its own (a trial on the routed database of 3db72b0 with the layers'
+# capacity cut to a tenth inserted 86 diodes and printed no route), so there the detailed route that follows
+# is the check. This check has no bad input of its own.
+proc repair_antennas_checked {stage what iterations} {
+  global build
+  utl::teeStringBegin
+  repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin 10
+  set log [utl::teeStringEnd]
+  if {[regexp {GRT-0115} $log]} {
+    write_db $build/${stage}_failed.odb
+    error "$what: its incremental global route ended congested (GRT-0115)"
+  }
+}
+
+# Antenna violations left on the routed wires after a stage's antenna round: the count, with the report
+# written to REPORT. antenna_check stops the stage on any, writing STAGE_failed.odb;
+# tests/cases/route_antenna_left.tcl is its bad input.
+proc antenna_count {report} {
+  set nets [check_antennas -report_file $report]
+  if {![string is integer -strict $nets]} {
+    error "check_antennas gave no count of violating nets"
+  }
+  return $nets
+}
+
+proc antenna_check {stage what nets report} {
+  global build
+  if {$nets > 0} {
+    write_db $build/${stage}_failed.odb
+    error "$what: antenna violations on $nets nets after the antenna round, see $report"
+  }
+}
