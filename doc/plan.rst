@@ -751,10 +751,18 @@ placement, nets with their wires, special nets and pins) with ``scripts/db_diges
        four ECO rounds in each
      - identical routed database, identical after the second round and at the final views; the GDS
        differs only in the date fields of its records
+   * - synthesis, floorplan and placement
+     - the clean builds of 3db72b0 and df7d906, each in a fresh clone with an empty build folder,
+       whose inputs up to placement differ only in comments
+     - identical: the same synthesized netlist byte for byte, and every DEF section of the
+       floorplan and of the placed database alike (placed ``COMPONENTS`` md5 1ba05905, ``NETS``
+       md5 4b12bf71)
 
 So the detailed router and the ECO rounds repeat exactly from one global-route database, even at
-another thread count, and the placement can part by a cell's orientation between two runs from one
-synthesized netlist.
+another thread count. The placement parted by two wire buffers' orientation between the builds of
+76b1d32 and 739ba40, and did not part between the two gated builds above. Where the earlier pair
+parted was not traced in the tool's code, so the flow still does not rely on the placement
+repeating.
 That is enough for the routed results to differ. The clean rebuild of release 1.0 agreed with the
 release build through global route to two decimals and parted at the detailed route
 (runs/rebuild_4e88351.rst). The flow is therefore designed to meet timing with margin rather than

@@ -77,6 +77,9 @@ proc trim_median {groups} {
 }
 
 for {set round 1} {$round <= $trim_rounds} {incr round} {
+  # Buffers to enlarge are only listed while arrivals are read, and resized at the end of the round: a
+  # replace_cell between two reads stopped a trial tree stage with EST-0104 (inconsistent parasitics state)
+  set to_enlarge {}
   set late_gates 0
   set early_groups 0
   set left {}
@@ -97,7 +100,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
       set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
       if {$master eq $trim_late_cell && [string match clkbuf_trim_late_* [$driver getName]] &&
           ($latest > $high || $slew > $trim_gate_slew)} {
-        replace_cell [get_cells [$driver getName]] $trim_late_strong_cell
+        lappend to_enlarge [$driver getName]
         incr late_gates
         continue
       }
@@ -133,23 +136,27 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     }
     puts [format "skew trim round %d %s: median %.3f ns, window %.3f to %.3f ns" $round $domain $median $low $top]
   }
+  foreach name $to_enlarge {
+    replace_cell [get_cells $name] $trim_late_strong_cell
+  }
   puts "skew trim round $round: $late_gates gates buffered or their buffers enlarged, $early_groups early groups delayed, [llength $left] groups left"
   foreach line [lrange $left 0 19] { puts "  left: $line" }
   estimate_parasitics -placement
   if {$late_gates + $early_groups == 0} break
 }
 
-# The size check again, for buffers put in by the last round
-set enlarged 0
+# The size check again, for buffers put in by the last round, resized once every slew is read
+set to_enlarge {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $trim_late_cell || ![string match clkbuf_trim_late_* [$inst getName]]} continue
   set loads [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]] -filter "direction==input"]
   set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max_rise}]]
-  if {$slew > $trim_gate_slew} {
-    replace_cell [get_cells [$inst getName]] $trim_late_strong_cell
-    incr enlarged
-  }
+  if {$slew > $trim_gate_slew} { lappend to_enlarge [$inst getName] }
 }
+foreach name $to_enlarge {
+  replace_cell [get_cells $name] $trim_late_strong_cell
+}
+set enlarged [llength $to_enlarge]
 if {$enlarged > 0} { estimate_parasitics -placement }
 set sizes [dict create $trim_late_cell 0 $trim_late_strong_cell 0]
 foreach inst [$block getInsts] {
