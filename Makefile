@@ -12,6 +12,7 @@ include flow/Makefile.inc
 include flow/Makefile.route.inc
 include flow/Makefile.handoff.inc
 include scripts/Makefile.inc
+include tests/link_tx_header/Makefile.inc
 
 # Protocol models, outside CI
 model:

@@ -368,8 +368,13 @@ survivors:
 * 18 (all): the test pin of the clock gate of ``u_link_tx.g_header[14]`` inverted. This is a real
   change of behaviour (the header entry's gate would be forced open in function and follow its
   enable in shift), which the locked bench does not see because no test reads header entry 14
-  after a scan shift. A test outside the locked bench was begun on a side branch and is not part
-  of this commit; the mutant stays listed.
+  after a scan shift. A test outside the locked bench (``make header-test``, tests/link_tx_header)
+  now fails on the mutant and passes on the RTL. Its order check holds pass-through packets of
+  priority 60h and 20h in header entries 14 and 15 behind ``ltx_stop`` with a local packet of 50h,
+  and under the mutant the local packet left first
+  (``packet 1 after the stop was a3, expected 0e``), since entry 14 had been reloaded from the idle
+  priority input. The sign-off mutation check still counts 18 as a survivor, because it runs only
+  the locked bench.
 * 20 (all): ``id_valid`` stuck at 1 in ``rs1_read_enable`` (rtl/pipe_fetch.sv, line 87). The
   register-file read port would then read in every cycle; this is believed to change only power,
   but that is not proved.
