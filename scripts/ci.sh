@@ -22,6 +22,7 @@ step() {
 }
 
 step bench make coverage
+step header make header-test
 step place make place
 step early make early
 step floorplan make check-floorplan

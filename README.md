@@ -174,11 +174,12 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make checks` | the four-state reset, scan shift, hold-share and clock-tree scripts (`make final-checks` runs them on the final views) |
-| `make route-cases` | the congested-route bad input, which must stop the incremental-route check (in `make final-checks`) |
+| `make route-cases` | bad inputs for the incremental-route, ECO legalization, ECO antenna and gate clone checks, each of which must stop its check (in `make final-checks`) |
+| `make header-test` | a directed test of link_tx's pass-through header priority, outside the locked testbench, which must pass on the RTL and fail on mutant 18 |
 | `make model` | the Murphi models of the crossings and the east output (outside CI) |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
-The test command is `make ci`. It runs the testbench with coverage and mutants, the flow through
+The test command is `make ci`. It runs the testbench with coverage and mutants, the header test, the flow through
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
 check, and ends with a line `ci: N passed, N failed`.
