@@ -43,7 +43,7 @@ puts "electrical violations before the ECO: $electrical_before"
 if {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0} {
   puts "ECO: no violation, the routed database is kept as it is"
   write_db $build/$to.odb
-  return
+  exit 0
 }
 
 # Connections before the edits
@@ -161,7 +161,8 @@ foreach name [dict keys $cells_before] {
 if {$changed == 0 && $cells_changed == 0} {
   puts "ECO: the repairs changed no cell and no net, so the router is not started and the routed database is kept"
   write_db $build/$to.odb
-  return
+  # openroad runs this file outside a procedure, where return is an error
+  exit 0
 }
 end_incremental_route $to "ECO incremental global route"
 

@@ -30,6 +30,7 @@ buffer_ports
 repair_design
 # A second pass repairs the nets that the first pass's fanout buffers left too long
 repair_design
+source flow/place_fanout_split.tcl
 detailed_placement
 estimate_parasitics -placement
 puts "after electrical repair:"
