@@ -19,10 +19,10 @@ set trim_rounds 3
 # A gate is buffered only where its own stage, from its clock input to its latest register, is this slow
 set trim_gate_delay 0.45
 # or where its registers' clock slew at the slow corner is over this. Sign-off holds clock pins to 150 ps at
-# the typical corner; in the clean build of a6db8a6 the gates' registers read 0.370 ns at the slow corner
-# where sign-off read 230 ps (a ratio of 1.61), and 1,572 clock pins were over the limit. 0.2 ns here is
-# about 124 ps at the typical corner.
-set trim_gate_slew 0.2
+# the typical corner, about 0.24 ns routed at the slow corner (230 ps against 0.370 ns in the clean build of
+# a6db8a6). Routed slew reads up to 1.45 times this stage's estimate: in the build of dd30361 a gate
+# estimated at 0.182 ns read 0.264 ns routed (162.93 ps at the typical corner) with 0.2 ns here.
+set trim_gate_slew 0.16
 # Above the delay of the buffer put ahead of an early group, so that the group stays under the top
 set trim_early_delay 0.2
 # A gate's buffer starts at the smaller size, and takes the larger one where its registers are still late or

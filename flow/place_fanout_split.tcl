@@ -9,6 +9,7 @@ set split_limit 8
 set split_master [[ord::get_db] findMaster sg13g2_buf_2]
 set split_nets 0
 set split_buffers 0
+set split_cells {}
 
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -64,12 +65,17 @@ foreach net [$block getNets] {
     }
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
-    # Kept out of the resizer, whose buffer removal would bring the fanout back
-    $buffer setDoNotTouch 1
+    lappend split_cells $buffer
     incr split_buffers
   }
   incr split_nets
   puts "fanout split: [$net getName], fanout $fanout, [llength $moved] loads behind $buffers buffers"
 }
 global_connect
+
+# Kept out of the resizer, whose buffer removal would bring the fanout back. Only after global_connect,
+# which leaves the supply pins of such cells open.
+foreach buffer $split_cells {
+  $buffer setDoNotTouch 1
+}
 puts "fanout split: $split_nets nets, $split_buffers buffers"
