@@ -36,6 +36,11 @@ source [file join $constraints_dir tsu_tile_ports.sdc]
 source [file join $constraints_dir tsu_tile_crossings.sdc]
 source [file join $constraints_dir tsu_tile_scan.sdc]
 
+# Scan inputs: early arrival 0.05 ns ahead of the tester's reference, for hold repair only
+# The reference register is chosen per session, and sign-off, one corner at a time, read the hold from
+# scan_in[0] at 0.003 ns in the build of dd30361 where this flow read 0.040 ns (shift, fast corner).
+set_input_delay {*}$tester_reference -min -0.05 [get_ports {scan_in[*]}]
+
 # Resets in shift
 # The reset pins reach every register of their domain when test_mode bypasses the synchronizers, and the
 # removal check there needs hold repair like the chains. The early arrival counts from the tester's
