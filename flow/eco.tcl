@@ -147,23 +147,10 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed nets new or changed"
 
-# A round whose repairs changed nothing does not start the router
-set cells_changed 0
-set cells_now [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set cells_now $name 1
-  if {![eco_unchanged $cells_before $inst]} { incr cells_changed }
-}
-foreach name [dict keys $cells_before] {
-  if {![dict exists $cells_now $name]} { incr cells_changed }
-}
-if {$changed == 0 && $cells_changed == 0} {
-  puts "ECO: the repairs changed no cell and no net, so the router is not started and the routed database is kept"
-  write_db $build/$to.odb
-  # openroad runs this file outside a procedure, where return is an error
-  exit 0
-}
+# A round whose repairs changed no cell and no net still routes. The resizer tries edits and takes them
+# back, and in the third round of the clean build of e7d483c such a trial left net cfg_link_wdata[11] open
+# on the routed database (three pieces, one hold miss of -0.25 ns at sign-off) while the round counted no
+# change and skipped the router. The incremental global route reroutes the nets that the trials touched.
 end_incremental_route $to "ECO incremental global route"
 
 # Detailed route and antennas
@@ -198,7 +185,10 @@ if {$violations > 0} {
   write_db $build/${to}_failed.odb
   error "ECO detailed route did not converge: $violations violations, see $build/reports/${to}_drc.rpt"
 }
-antenna_check $to "ECO" $antenna_nets $build/reports/${to}_antenna.rpt
+# Violations left by an earlier round get the next round's antenna repair, so only the last one stops on them
+if {[info exists ::env(FLOW_ECO_LAST)]} {
+  antenna_check $to "ECO" $antenna_nets $build/reports/${to}_antenna.rpt
+}
 
 puts "after the ECO, with the routed stage's extraction on unchanged nets:"
 report_worst_slack -max

@@ -26,13 +26,27 @@ proc end_incremental_route {stage what {mend 0}} {
   global_route -end_incremental -allow_congestion -verbose
   set log [utl::teeStringEnd]
   if {![regexp {GRT-0009\] rerouting (\d+) nets} $log -> rerouted]} {
-    # Nothing was dirty: the router printed no report
-    if {[regexp {GRT-0115} $log]} {
-      write_db $build/${stage}_failed.odb
-      error "$what: the incremental global route ended congested (GRT-0115) without a report"
+    if {[string first "Final congestion report" $log] < 0} {
+      # Nothing was dirty: the router printed no report
+      if {[regexp {GRT-0115} $log]} {
+        write_db $build/${stage}_failed.odb
+        error "$what: the incremental global route ended congested (GRT-0115) without a report"
+      }
+      puts "$what: no net to reroute"
+      return 0
     }
-    puts "$what: no net to reroute"
-    return 0
+    # Nets that the resizer's trials touched are rerouted without the rerouting line. In the third round of
+    # the build of e7d483c the router routed one such net, reported no overflow and still warned GRT-0115.
+    if {![regexp {GRT-0014\] Routed nets: (\d+)} $log -> rerouted]} {
+      set rerouted 0
+    }
+    lassign [route_overflow $log $what] overflow_h overflow_v overflow
+    puts "$what: $rerouted nets routed without the rerouting line, overflow $overflow"
+    if {$overflow > 0} {
+      write_db $build/${stage}_failed.odb
+      error "$what: the incremental global route ended congested, overflow $overflow"
+    }
+    return $rerouted
   }
   lassign [route_overflow $log $what] overflow_h overflow_v overflow
   puts "$what: $rerouted nets rerouted, overflow $overflow"
