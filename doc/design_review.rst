@@ -320,9 +320,13 @@ the synthesized and final netlists.
        enable and test nets, and a gate whose clock pin is not on a domain root would get a tree
        of its own below it.
      - low
-     - None yet.
-     - a structural check at the tree stage (not written); sign-off ``equiv`` on the final netlist
-     - open
+     - The tree stage traces every clone's clock, enable and test enable through buffers and
+       delay cells to their first other cell or port, and stops unless each matches its gate's
+       (flow/check_clones.tcl).
+     - the tree stage's gate clone check, with its bad input in ``make route-cases`` (a clone moved
+       to another gate's enable); sign-off ``equiv`` on the final netlist
+     - pass on the tree stage of 3db72b0 (1,651 clones, none apart) and on a trial tree stage of
+       0d55b83 (1,197 clones); the bad input stops the check
    * - PR-14
      - The plan called the pipeline stage registers and the timer control registers gated; the RTL
        gates neither.

@@ -91,12 +91,14 @@ had left near the root of the tree (1.980 ns before, 2.263 ns after, at the slow
 delays.
 
 The release 1.2 work on main gates most registers: each register clock gate (``sg13g2_slgcp_1``) is
-a sink of its domain's tree and drives up to eight registers, and the trees come earlier than
-release 1.1's. In the clean build of a6db8a6 (runs/rebuild_a6db8a6.rst), which is not signed off,
-the slow-corner arrivals were 1.883 to 2.182 ns on ``core_clk`` and 1.808 to 2.395 ns on
-``link_clk``, and the tile drew 65.35 mW on the workload against release 1.1's 80.33 mW (clean
-build of c37cea3). A top that balances to the block's clock latency takes the figures of the
-release that it integrates; no release 1.2 views exist yet.
+a sink of its domain's tree and drives up to eight registers, or a buffer that drives them, and the
+trees come earlier than release 1.1's. In the signed-off clean build of df7d906
+(runs/power_recovery.rst) the slow-corner arrivals were 1.696 to 2.083 ns on ``core_clk`` and 1.662
+to 2.169 ns on ``link_clk``, and the tile drew 55.96 mW on the workload against release 1.1's
+80.33 mW (clean build of c37cea3). Pins, outline and power pins are unchanged. A top that balances
+to the block's clock latency takes the figures of the release that it integrates; release 1.2 has
+no release run and no released views yet, although ``make signoff`` of df7d906 wrote and read back
+every hand-off view.
 
 Port budgets
 ------------

@@ -693,8 +693,8 @@ The second row is the loss that made the release closure rest on four rounds.
 In the build of 739ba40 the first setup repair at global route reached +0.225 ns on the estimate.
 The buffer-chain removal that follows it (one chain of 24 buffers) and the repair after that, which
 aims at the placement margin of zero, took it back to 0.00 ns, and the stage ended at -0.04 ns.
-So the margin does not yet carry through the stage. That second repair should aim at the stage's
-own margin. Even so, the routed database of that build met setup on sign-off's parasitics before
+So the margin did not carry through the stage. Since commit 7455ceb the second repair aims at the
+margin of the stage that runs it (0.1 ns at the tree stage, 0.3 ns at global route). Even so, the routed database of that build met setup on sign-off's parasitics before
 any ECO round (+0.12 ns on ``core_clk``, +0.30 ns on ``link_clk``), and the rounds then mended the
 electrical misses and took it to +0.15 ns, which sign-off read as +0.145 ns
 (runs/rebuild_739ba40.rst).

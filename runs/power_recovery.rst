@@ -498,3 +498,272 @@ simulation, the hold-cell share (0.92%) and the floorplan check passed (the lock
 on their registers' clones), and the four-state reset check failed at its RTL stage as in a6db8a6.
 Power is 56.0 mW against the target of 72 mW; the area is 13,781 um2 over 1,000,000 um2, with 2,001
 clock gates (61,720 um2) and 60,229 um2 of clock buffers.
+
+Clean build of df7d906
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of df7d906 (3db72b0 with the crossing list of d1c64f3 and the gate
+buffering of 5934ff3), started at 06:53 and neither advanced nor restarted, gave **SIGNOFF PASS**
+at 08:43: 29 checks passed, and frozen, rebuilt, levels, faults and record had nothing to judge.
+This is the first signed-off build of the gated design. ``crossings`` passed 12 of 12, and
+``clocks`` passed with a worst clock-pin slew of 132.04 ps at the typical corner. Setup was
++0.469 ns (``u_cfg_port.core_addr[0]`` to a thread's ``pc_q[2]``), hold +0.035 ns, IR drop
+0.114%. Its synthesis, floorplan and placement were identical to those of 3db72b0 (doc/plan.rst,
+section Repeatability).
+
+``make signoff`` still ended with an error, from the project's four-state reset check, whose RTL
+stage Icarus could not compile (mended in 0d55b83). The clock report passed at both corners:
+``core_clk`` 1.696 to 2.083 ns (skew 0.387 ns) and ``link_clk`` 1.662 to 2.169 ns (0.507 ns) at the
+slow corner. The hold cells were 0.90% of the cell area, and the scan, floorplan and hand-off checks
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3db72b0
+     - df7d906
+   * - ``power_mw``
+     - 56.018
+     - 55.963
+   * - clock power (mW)
+     - 33.284
+     - 33.227
+   * - ``cell_area_um2``
+     - 1,013,781
+     - 1,023,483
+   * - clock buffers (cells, um2)
+     - 1,751, 60,229
+     - 2,162, 70,765
+   * - typical-corner clock slew (ps)
+     - 252.58
+     - 132.04
+
+The gate buffers cost 10,536 um2 of clock buffers and no measurable power. Area is 23,483 um2 over
+the target.
+
+Area at the tie cells, the gate clones and the gate buffers (0d55b83)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean build of 3db72b0 was 13,781 um2 over the area target, and the gate buffering of 5934ff3
+adds about 11,000 um2 more (469 ``sg13g2_buf_8``). Its final database showed three places where
+cells served little:
+
+* 1,656 tie cells each held a single unused SRAM input (the test interface and the masks held open),
+  12,022 um2, because the tie sharing left SRAM pins alone. 167 other tie cells held one register
+  reset pin each, at the edges of the sharing's 40 um bins.
+* Of the 2,001 register gates, 481 drove one register and 781 drove two. The clone split halves a
+  group until its registers lie within 120 um, and a register gate (30.8 um2) costs more than the
+  buffer (14.5 or 23.6 um2) that the skew trim now puts after a slow gate.
+* Every gate buffer was an ``sg13g2_buf_8``.
+
+Commit 0d55b83 shares SRAM tie cells by the pin's position, in bins of their own, widens the bins to
+80 um, splits gate groups at 200 um, and starts each gate buffer at ``sg13g2_buf_4``, taking
+``sg13g2_buf_8`` where the registers are still late or over 0.2 ns of slew. Counted on 3db72b0's
+placed registers with the clone split's own grouping, 120, 160 and 200 um give 1,985, 1,600 and
+1,375 gates. Trial placements and tree stages at 4 threads (standard cells are the design area less
+the SRAMs' 1,122,370 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tie cells
+     - Gate clones added
+     - Gate buffers (buf_4 / buf_8)
+     - Standard cells placed / after the tree stage (um2)
+     - Tree estimate core / link latest and skew (ns)
+     - Setup / hold after the stage (ns)
+   * - clean build of df7d906 (120 um, every buffer ``buf_8``)
+     - 2,928
+     - 1,651
+     - 0 / 469
+     - 932,526 / 1,011,374
+     - 2.306 / 0.448, 2.242 / 0.450
+     - +0.11 / +0.05
+   * - trial at 160 um
+     - 1,189
+     - 1,432
+     - 674 / 32
+     - 913,377 / 986,909
+     - 2.286 / 0.421, 2.219 / 0.454
+     - +0.09 / +0.04
+   * - trial at 200 um
+     - 1,189
+     - 1,197
+     - 800 / 40
+     - 905,792 / 979,339
+     - 2.310 / 0.428, 2.317 / 0.470
+     - +0.10 / +0.04
+
+The 160 um trial first stopped in its skew trim with EST-0104 (inconsistent parasitics state), on a
+cell resize between two reads of arrivals; commit df7a038 resizes at the end of each round, and the
+figures above are from the trial run again with it. 200 um is kept. Its tree estimate stays within
+the stage's targets of 2.6 ns and 0.5 ns, and the trim delays 320 early groups against 462. The clean
+build of dd30361, at 8 threads and with df7a038's trim, gave the 200 um trial's tree stage again (the
+same trim counts and estimate, a design area of 2,101,711 um2 against 2,101,709 um2).
+
+Clean build of dd30361: the fourth ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of dd30361 (0d55b83's area changes, the flow items of
+7455ceb and the trim fix of df7a038), started at 07:30, met setup and hold through the third ECO
+round (+0.28 ns and +0.04 ns before the fourth), and stopped in the fourth at 08:28. That round
+found three electrical misses on the flow's limits that its repairs did not change, so it kept the
+routed database and skipped the router, the new path of 7455ceb, whose ``return`` at the script's
+top level is an error in openroad. Commit f44f0ab ends such rounds with ``exit 0``, as the earlier
+path for a round with no violation now does too; that path had not been taken in any build.
+
+One of the three misses would also have failed sign-off: ``u_core_pipe.u_lmem_1.read_pending``
+drives the enables of its SRAM output gate's eight clones and one register's scan input, a
+fanout of 9 against 8. It was there from placement on, and ``repair_design`` reported it in every
+stage without inserting a buffer. Placement now moves the loads farthest from such a driver behind
+as few buffers as bring it to the limit, and marks them so that the resizer leaves them
+(``flow/place_fanout_split.tcl``). On the placed database of this build, the split put two of the
+nine loads behind one buffer and left no fanout miss outside the clock nets. The other two misses
+were slews of 1.14 and 1.15 ns against the flow's own 1 ns bound, under the limits that sign-off
+applies.
+
+The clean build of f44f0ab stopped in its placement check, on the supply pins of the two split
+buffers (``u_lmem_1`` and ``u_lmem_2``): the resizer's mark keeps ``global_connect`` off a cell too.
+Commit e7d483c marks them after ``global_connect``.
+
+The build of dd30361 was then taken on outside a clean run from its fourth round's database
+(written before the error) to sign-off, to look ahead, and is not a clean build. Sign-off failed ``electrical`` on the
+fanout above and ``clocks`` on 5 of 8,454 clock pins over 150 ps at the typical corner (162.93 ps at
+``u_link_tx.winner_slot[1]``). Those five hang on one gate clone of ``u_link_tx.u_winner_clock_gate``
+without a buffer, whose slew the tree stage had estimated at 0.182 ns and the routed extraction read
+at 0.264 ns at the slow corner. Commit e7d483c buffers gates from 0.16 ns of estimated slew instead of
+0.2 ns. On that build's tree database 535 clock pins were estimated over 0.16 ns and 22 over 0.2 ns.
+
+
+Clean build of e7d483c
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of e7d483c (0d55b83's area changes, the flow items of 7455ceb,
+the fanout split and gate buffers from 0.16 ns), started at 09:20 and neither advanced nor restarted,
+gave **SIGNOFF FAIL**: 24 checks passed, and ``routing``, ``lvs``, ``parasitics``, ``slack`` and
+``clocks`` failed.
+
+* One net, ``cfg_link_wdata[11]``, was open (three pieces, ``u_link_tx.pass_storage[694]/SCD`` not
+  reaching ``wire12662/A``). That one open failed ``routing``, ``lvs`` and ``parasitics``, and its
+  partial parasitics gave the only hold miss, -0.250 ns at ``u_link_rx.u_route_table.u_sram/A_DIN[11]``
+  (func, slow corner). The third ECO round's hold repair tried an edit on that net and took it back,
+  counted no changed cell or net, and so skipped the router (7455ceb). The same round, run again
+  outside make from the build's second-round database with the router, stopped in the incremental global
+  route: the router routed the one touched net with no overflow but warned GRT-0115, which the stage
+  took for a congested route without a report. Commit 750a037 routes every round that ran a
+  repair, reads the congestion report in that case, and stops only on overflow. Run again with it
+  on the same database, the round routed the one net and ended with no router or antenna
+  violation. Whether the net is whole after it was not checked, and no full build of 750a037 was
+  run.
+* ``u_link_tx.ltx_start`` read 193.28 ps of clock slew at the typical corner (limit 150 ps, one pin).
+  Its clock comes straight from a trunk leaf buffer (``clkbuf_trunk_leaf_26``, ``sg13g2_buf_16``,
+  two loads) over a long wire; the gate buffering does not reach such a pin. Not mended.
+* Every gate-driven clock pin stayed under the limit: the worst read 0.178 ns at the slow corner on
+  the flow's extraction, where the build of dd30361 had five pins at 0.264 ns.
+* Setup +0.266 ns (``u_cfg_port.core_addr[0]`` to a thread's ``pc_q[7]``). Hold in shift at the
+  fast corner was +0.001 ns from ``scan_in[0]``; commit fd5aff4 gives the scan inputs 0.05 ns of
+  early arrival for hold repair, and its clean build stopped in the first ECO round (below).
+
+The project's own checks on the final views all passed: the four-state reset check on the RTL and
+the final netlist (Icarus now compiles the RTL), the scan shift simulation, the hold share (0.93%),
+the clock report at both corners (``core_clk`` 1.772 to 2.142 ns, skew 0.370 ns; ``link_clk`` 1.732
+to 2.138 ns, skew 0.406 ns, slow corner), the floorplan check, and every bad input, the three new
+ones included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c37cea3 (release 1.1, clean build)
+     - df7d906 (signed off)
+     - e7d483c (not signed off)
+   * - ``power_mw``
+     - 80.326
+     - 55.963
+     - 51.585
+   * - clock power (mW)
+     - 36.037
+     - 33.227
+     - 28.869
+   * - sequential power (mW)
+     - 35.700
+     - 15.903
+     - 15.913
+   * - combinational power (mW)
+     - 3.633
+     - 3.261
+     - 3.232
+   * - macro power (mW)
+     - 4.956
+     - 3.572
+     - 3.572
+   * - ``cell_area_um2``
+     - 1,094,858
+     - 1,023,483
+     - 994,122
+   * - scan flip-flops (um2)
+     - 536,224
+     - 536,435
+     - 536,509
+   * - logic (um2)
+     - 306,991
+     - 221,874
+     - 221,326
+   * - clock gates (cells, um2)
+     - 43 with muxes and latches, 1,250
+     - 2,001, 61,720
+     - 1,547, 47,717
+   * - clock buffers (cells, um2)
+     - 1,615, 72,578
+     - 2,162, 70,765
+     - 2,424, 67,465
+   * - repair and wire buffers (um2)
+     - 100,159
+     - 91,961
+     - 92,877
+   * - tie cells (cells, um2)
+     - 7,729, 56,094
+     - 2,928, 21,250
+     - 1,189, 8,629
+   * - hold cells (um2)
+     - 12,011
+     - 9,177
+     - 9,215
+
+Between the two gated builds the area fell by 29,361 um2: 12,621 um2 of tie cells, 14,003 um2 of
+gate clones and 3,300 um2 of clock buffers, where the gate buffers start at ``sg13g2_buf_4``. Power
+fell by 4.4 mW, nearly all of it clock power. e7d483c's area is under the target by 5,878 um2, but
+the build is not signed off.
+
+Clean build of fd5aff4: the first ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of fd5aff4 (e7d483c with the scan inputs' hold budget), started
+at 09:31, stopped in the first ECO round: the round's route left two nets over the antenna rule,
+and the antenna check that 7455ceb added to every round stopped it. Earlier builds left such nets
+to the next round's antenna repair (the routed stage of 3db72b0 kept one). Since 750a037 the check
+runs in the last round only. No later build was run.
+
+I/O read at sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+The die-crossing I/O read is no longer the worst path of a gated build. Sign-off's worst setup path
+was ``u_cfg_port.core_addr[0]`` to ``pc_q`` in both df7d906 (+0.469 ns) and e7d483c (+0.266 ns), so
+the I/O read has at least that slack there. Timed by the project's own STA on sign-off's
+slow-corner SPEF of e7d483c, without sign-off's 1.12 scaling of capacitance, its worst path runs from
+``u_core_pipe.u_pipe_execute.ma_addr[7]`` through five fanout buffers of the address decode and
+three wire buffers to ``u_chan_switch.io_rdata[12]`` at +0.518 ns, and to
+``u_port_block.io_rdata[5]`` at +0.810 ns (df7d906: +0.846 ns and +1.088 ns). The register stage
+of PR-3 is not built.
+
+Antennas at the SRAM edges, a stricter deck
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM abstracts carry no antenna values, so the flow puts a diode beside every driven SRAM input
+and every gate that an SRAM output drives. As a probe, the kit's antenna deck was run with its
+diode credit changed so that a net counts as protected only where a diode of over 0.16 um2 sits on
+it (the run's copy of the deck, outside the repository), on the final GDS of the clean build of
+3db72b0: no item in any rule, in 9 minutes. The probe was not run on a GDS with a known violation,
+so it has not been seen to fail.

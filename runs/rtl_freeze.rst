@@ -76,3 +76,12 @@ Changes after the freeze
        link cycles before the one-cycle close completed after it and marked the stale word as
        fetched.
      - bench 19 of 19 items with the fix (12 of 12 runs); coverage and mutants in runs/mutants.rst
+   * - ``port_block`` and ``link_tx``: unpacked wire copies of ``write_data`` and
+       ``queue_priority`` for the loops that take part-selects of them
+     - Failing check: the four-state reset check's RTL stage stopped in the clean builds of a6db8a6
+       and 3db72b0, because Icarus 13 takes no part-select of a packed array under a loop index
+       (``port_block.sv`` lines 515 to 526, ``link_tx.sv`` lines 575 to 578)
+     - Icarus compiles the RTL, and ``scripts/reset_xcheck.py --rtl`` passes. Synthesis is not
+       the same, 42,770 cells against 42,852 (synthesis report, macros included), so equivalence,
+       the bench, coverage and mutants run again in the clean build of e7d483c, where sign-off's
+       ``equiv``, ``rtl``, ``bench`` (19 of 19), ``coverage`` and ``mutants`` passed

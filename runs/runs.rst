@@ -312,6 +312,32 @@ named in the first column.
      - 0
      - 1,013,781
      - 50.89% at the floorplan
+   * - :doc:`power_recovery` (clean build of df7d906)
+     - df7d906
+     - routed, signed off: SIGNOFF PASS
+     - 0.47 / 0
+     - 0.97 / 0
+     - 8.38 / 0
+     - 18.34 / 0
+     - 16.142
+     - 0.035
+     - 0
+     - 0
+     - 1,023,483
+     - 50.89% at the floorplan
+   * - :doc:`power_recovery` (clean build of e7d483c)
+     - e7d483c
+     - routed, signed off: SIGNOFF FAIL (one open net, one clock pin's slew)
+     - 0.27 / 0
+     - 0.99 / 0
+     - 8.53 / 0
+     - 18.25 / 0
+     - 16.144
+     - -0.250 (the open net)
+     - 0
+     - 0
+     - 994,122
+     - 50.89% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
@@ -323,6 +349,7 @@ The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off r
 as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows the placed ``link_tx`` of run
 signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249, and ``placed_6d154a4.png`` that of the
 clean build of 6d154a4 (:doc:`power_recovery`). ``routed_a6db8a6.png`` is the final layout of the
-clean build of a6db8a6 (:doc:`rebuild_a6db8a6`).
+clean build of a6db8a6 (:doc:`rebuild_a6db8a6`), and ``routed_e7d483c.png`` that of the clean build
+of e7d483c (:doc:`power_recovery`).
 
 .. image:: routed.png

@@ -35,23 +35,20 @@ no clean build of release 1.1 with that change has been run.
 
 The RTL and flow on main are the release 1.2 work (doc/plan.rst, section Power and activity):
 register clock gates, SRAM access gating, SRAM output registers that load 0 under `test_mode`, the
-outline of release 1.1 kept, shared tie cells, register gates split into clones at placement, and a
-clock tree built through the gates (no tree below a gate, a skew trim at the end of the tree stage).
-Its first clean build to reach sign-off, of commit a6db8a6 (runs/rebuild_a6db8a6.rst), gave
-**SIGNOFF FAIL** on two checks: `crossings` (four FIFO pointer bits that synthesis now names by
-the binary count) and `clocks` (the gates' weak drive gave 1,572 register clock pins up to 230 ps of
-slew at the typical corner, against 150 ps). Every other sign-off check passed, setup +0.248 ns,
-hold +0.025 ns. It measured **65.35 mW** (release 1.1: 80.33 mW) and **1,052,227 um2** of
-standard cells (release 1.1: 1,094,858 um2), and the routed clock trees met the skew and insertion
-limits (`link_clk` 0.587 ns and 2.395 ns). Commits after it list the four crossings, buffer every
-gate whose registers' slew is over 0.2 ns at the slow corner, estimate clock wires at the clock
-layers' resistance, count the SRAM clock pins in the skew trim and keep each scan lock-up latch on
-its register's gate clone. A clean build of 3db72b0, which has the last three of those changes,
-failed the same two sign-off checks and measured **56.02 mW** and **1,013,781 um2**, with routed
-skew 0.371 ns (`core_clk`) and 0.464 ns (`link_clk`) (runs/power_recovery.rst, section Clean build of
-3db72b0). The crossing list and the gate buffering for the clock slew (d1c64f3, 5934ff3) have been
-run on a database and through the tree stage only, not in a full build. The four-state reset check
-fails on the gated RTL, which Icarus does not compile.
+outline of release 1.1 kept, shared tie cells (SRAM pins included), register gates split into
+clones at placement, and a clock tree built through the gates, with a skew trim that buffers slow
+gates and delays early groups (runs/power_recovery.rst).
+
+The clean build of **df7d906** gave **SIGNOFF PASS** (29 checks passed): **55.96 mW** against
+release 1.1's 80.33 mW, setup +0.469 ns, hold +0.035 ns, but **1,023,483 um2** of standard cells,
+23,483 um2 over the release 1.2 target. Its four-state reset check failed because Icarus could not
+compile the RTL, since mended. The clean build of **e7d483c**, with tie sharing at the SRAM pins,
+gate clones within 200 um and smaller gate buffers, measured **51.59 mW** and **994,122 um2**, under
+both targets, but gave **SIGNOFF FAIL**: one net left open by the third ECO round (routing, LVS,
+parasitics, and a -0.250 ns hold miss on it) and one clock pin at 193.28 ps of slew behind a trunk
+leaf buffer. The flow on main now routes every ECO round that ran a repair; the clock pin behind
+the trunk leaf is not mended, and no build of the head of main has been run. Release 1.2 is
+therefore not signed off at its area target.
 
 ## Targets and measured results
 
@@ -72,8 +69,8 @@ release 1.2 rows also name the other runs that their figures come from.
 | Insertion delay | core and link under 2.7 ns, port under 3.5 ns | routed, slow: core_clk 2.622, link_clk 2.642, port_clk 1.509 ns | the same |
 | Static IR drop per rail | under 3% | routed: VDD 0.12% (1.40 mV), VSS 0.15% (1.79 mV), fed over the TopMetal1 pins | sign-off `ir`, runs/release_1_1.rst |
 | Power | reported | routed: 80.52 mW (typical corner, the workload run) | sign-off `power`, the same |
-| Power, release 1.2 target | at most 72 mW | release 1.1: 80.52 mW (build 1), 80.33 mW (clean build of c37cea3); release 1.2: 65.35 mW in the clean build of a6db8a6 and 56.02 mW in that of 3db72b0, neither signed off (open until a build passes) | sign-off `power`, runs/rebuild_a6db8a6.rst, a6db8a6; runs/power_area_baseline.rst |
-| Standard-cell area, release 1.2 target | at most 1,000,000 um2 (`cell_area_um2`) | release 1.1: 1,094,384 um2 (build 1), 1,094,858 um2 (clean build of c37cea3); release 1.2: 1,052,227 um2 in the clean build of a6db8a6 and 1,013,781 um2 in that of 3db72b0, 13,781 um2 over (open) | the same |
+| Power, release 1.2 target | at most 72 mW | release 1.1: 80.52 mW (build 1), 80.33 mW (clean build of c37cea3); release 1.2: 55.96 mW in the clean build of df7d906 (SIGNOFF PASS), 51.59 mW in that of e7d483c (SIGNOFF FAIL) | sign-off `power`, runs/power_recovery.rst, df7d906 and e7d483c; runs/power_area_baseline.rst |
+| Standard-cell area, release 1.2 target | at most 1,000,000 um2 (`cell_area_um2`) | release 1.1: 1,094,384 um2 (build 1), 1,094,858 um2 (clean build of c37cea3); release 1.2: 1,023,483 um2 in the signed-off build of df7d906 (23,483 um2 over, open), 994,122 um2 in the build of e7d483c, which is not signed off | the same |
 | Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.20 x 1307.88 um) | sign-off `goals`, the same |
 | Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside) at the flow's synthesis with NUM_CHANENDS = 8, within 0.2% of the corrected plan and about 42% over the first one | sign-off `size`, runs/release_1_1.rst; runs/cell_count.rst |
 
@@ -106,30 +103,43 @@ Closed:
   SPEF and SDC, every mode and corner gives sign-off's worst setup and hold slack.
 - The own checks on the routed tile: the four-state reset check, the scan shift simulation through
   all eight chains, the hold-cell share, the clock report at both corners, the outline and utilization at the
-  floorplan (release 1.1's outline, at most 53%), and the congested-route stop. Each script fails on its bad input in
-  `tests/cases`.
+  floorplan (release 1.1's outline, at most 53%), the congested-route stop, the ECO legalization and
+  antenna checks, and the tree stage's gate clone check. Each script fails on its bad input in
+  `tests/cases` (all passed in the build of e7d483c).
 
 Open, or not checked:
 
-- Release 1.2 (doc/plan.rst, section Power and activity): no build of the gated RTL is signed
-  off. The clean build of a6db8a6 failed sign-off's `crossings` and `clocks` checks and the
-  four-state reset check (runs/rebuild_a6db8a6.rst). The clean build of 3db72b0 failed the same
-  two sign-off checks; the fixes for them (d1c64f3, 5934ff3) have not been through a full build.
-  The area target is missed by 13,781 um2 in the build of 3db72b0. The I/O read register stage
-  (design review PR-3) is not built. Review row PR-9 is compared and met; PR-10 to PR-13 are open. Mutants
-  18, 20 and 101 survive on the gated RTL, and the proofs of release 1.1 no longer match it
-  (runs/mutants.rst).
-- Release 1.1 does not rebuild to a pass from its own commit (runs/rebuild_c37cea3.rst).
-
-- The I/O read from the memory stage's address to `io_rdata` in `chan_switch` and `port_block`
-  is still the worst path. It crosses the die twice (about 1.9 ns of wire buffers), and the routed
-  extraction reads it up to 0.54 ns worse than the global route's estimate. The register stage at
-  the read muxes that would cut it is not made.
-- Setup repair at global route aims at 0.3 ns, but the repair after the buffer-chain removal aims
-  at zero, so the stage ends near zero on its own estimate (doc/plan.rst, section Margins by
-  stage).
-- Placement repeats to within a few cells' orientation between runs, so two clean builds do not
-  give identical databases (doc/plan.rst, section Repeatability).
+- Release 1.2 (doc/plan.rst, section Power and activity): the gated design is signed off only in
+  the clean build of df7d906, whose area is 23,483 um2 over the target of 1,000,000 um2. The build
+  of e7d483c met both targets but failed sign-off on one open net and one clock pin's slew
+  (runs/power_recovery.rst). The open came from a skipped router in an ECO round whose repairs
+  counted no change; main now routes such rounds, and reads a congestion report whose overflow is 0
+  despite the router's GRT-0115 warning. That was run on one ECO round of that build's database,
+  not in a full build. The pin `u_link_tx.ltx_start/CLK`, fed from a trunk leaf buffer over a long
+  wire, is not mended. No `signoff run --release` of a gated build was run, so runs/release_1_2.rst
+  does not exist.
+- Area target after three attempts: the gated build of a6db8a6 (1,052,227 um2), then the tree
+  through the gates and the clock-wire estimate (3db72b0, 1,013,781 um2; df7d906, 1,023,483 um2 with
+  the gate buffers for slew), then the tie sharing at the SRAMs, the 200 um clone span and smaller
+  gate buffers (e7d483c, 994,122 um2, not signed off). What limits it in a signed-off build is
+  the scan flip-flops (536,435 um2, 52%), which cannot shrink, and the clock gates and buffers
+  (132,485 um2 in df7d906).
+- The I/O read register stage (design review PR-3) is not built. The I/O read is no longer the
+  worst path: sign-off's worst setup path in both gated builds is `u_cfg_port.core_addr` to a
+  thread's `pc_q`.
+- Review rows PR-10 to PR-12 are open and listed (doc/design_review.rst). Mutants 18, 20 and 101
+  survive the sign-off command's mutant check on the gated RTL; mutant 18 is caught by
+  `make header-test` outside the locked bench (runs/mutants.rst). The proofs of release 1.1 no
+  longer match the gated RTL.
+- Icarus 13 evaluates a generate index compared in a port connection as unknown, so in the
+  four-state reset check's RTL stage the enables of link_tx's header and table gates are unknown.
+  That stage passes on its outputs; the netlist stage simulates the synthesized cells instead.
+- The shift-mode hold from `scan_in[0]` read +0.001 ns at sign-off in the build of e7d483c, where
+  the flow read +0.04 ns. The flow now repairs the scan inputs against 0.05 ns of earlier arrival
+  (fd5aff4); its clean build stopped in the first ECO round on an antenna check that is now run in
+  the last round only, so that budget is not shown in a finished build.
+- Release 1.1 does not rebuild to a pass from its own commit (runs/rebuild_c37cea3.rst), and no
+  clean build of release 1.1 with the hold margin of 6d154a4 was run.
 - The sign-off command's mutant check still counts mutants 4 and 103 as survivors, because its
   own proof does not decide them. The project's proofs start from an all-zero state, and the one for 4 rests
   on cycle models of the clock gate and the route macro.
