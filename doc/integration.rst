@@ -43,11 +43,14 @@ Clocks
 
 Each clock enters at its bottom-edge pin and passes a clock mux (``u_*_clock_mux``, one
 sg13g2_mux2_2 each) that selects ``scan_clk`` while ``test_mode`` is high. Each domain then has
-its own tree. The ``cfg_clk`` tree carries 17 buffers at its root that bring it to the other
-trees' mean arrival, so that all port registers sit close together in ``shift``. The figures are
-the clock arrival at register and SRAM clock pins from the clock pins, on the final database of
-build 1 of commit ce7ccc1, release 1.1 (runs/rebuild_739ba40.rst), from ``make clock-report`` with
-the SPEF of each corner. The skew is the latest arrival less the earliest.
+its own tree, and most registers hang below a register clock gate (``sg13g2_slgcp_1``), which is a
+sink of its domain's tree and drives up to eight registers, or a buffer that drives them. Every gate
+is held open in ``shift`` and under ``test_mode``. The ``cfg_clk`` tree carries buffers at its root
+(9 in release 1.2) that bring it to the other trees' mean arrival, so that all port registers sit
+close together in ``shift``. The figures are the clock arrival at register and SRAM clock pins from
+the clock pins, on the final database of the release 1.2 build (commit 16a43af,
+runs/release_1_2.rst), from ``make clock-report`` with the SPEF of each corner. The skew is the
+latest arrival less the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -59,46 +62,36 @@ the SPEF of each corner. The skew is the latest arrival less the earliest.
      - Fast: min / mean / max (ns)
      - Fast skew (ns)
    * - ``core_clk``
-     - 4,537, 10
-     - 2.186 / 2.388 / 2.622
-     - 0.436
-     - 0.930 / 1.035 / 1.149
-     - 0.219
+     - 4,540, 10
+     - 1.735 / 1.975 / 2.116
+     - 0.381
+     - 0.719 / 0.835 / 0.899
+     - 0.179
    * - ``link_clk``
      - 3,301, 3
-     - 2.225 / 2.493 / 2.642
-     - 0.418
-     - 0.933 / 1.070 / 1.174
-     - 0.241
+     - 1.711 / 1.903 / 2.100
+     - 0.389
+     - 0.737 / 0.838 / 0.958
+     - 0.221
    * - ``port_clk``
      - 485, 0
-     - 1.372 / 1.401 / 1.509
-     - 0.137
-     - 0.578 / 0.593 / 0.656
-     - 0.077
+     - 1.337 / 1.536 / 1.638
+     - 0.302
+     - 0.558 / 0.645 / 0.668
+     - 0.110
    * - ``cfg_clk``
      - 110, 0
-     - 2.460 / 2.464 / 2.471
-     - 0.011
-     - 1.041 / 1.045 / 1.050
-     - 0.008
+     - 1.900 / 1.974 / 2.061
+     - 0.161
+     - 0.803 / 0.835 / 0.860
+     - 0.058
 
 Every domain meets the plan's skew of 0.6 ns and its insertion delay target (2.7 ns for
-``core_clk`` and ``link_clk``, 3.5 ns for ``port_clk``) at both corners. The third ECO round
-put two ``sg13g2_buf_4`` cells in front of the clock pin of local-memory bank 1, which the placer
-had left near the root of the tree (1.980 ns before, 2.263 ns after, at the slow corner). In
-``shift`` all four trees run from ``scan_clk`` through the same muxes, with the same insertion
-delays.
-
-The release 1.2 work on main gates most registers: each register clock gate (``sg13g2_slgcp_1``) is
-a sink of its domain's tree and drives up to eight registers, or a buffer that drives them, and the
-trees come earlier than release 1.1's. In the signed-off clean build of df7d906
-(runs/power_recovery.rst) the slow-corner arrivals were 1.696 to 2.083 ns on ``core_clk`` and 1.662
-to 2.169 ns on ``link_clk``, and the tile drew 55.96 mW on the workload against release 1.1's
-80.33 mW (clean build of c37cea3). Pins, outline and power pins are unchanged. A top that balances
-to the block's clock latency takes the figures of the release that it integrates; release 1.2 has
-no release run and no released views yet, although ``make signoff`` of df7d906 wrote and read back
-every hand-off view.
+``core_clk`` and ``link_clk``, 3.5 ns for ``port_clk``) at both corners. The trees are about
+0.5 ns shorter than release 1.1's, whose latest slow-corner arrivals were 2.622 ns on ``core_clk``
+and 2.642 ns on ``link_clk`` (build 1 of ce7ccc1), so a top that balances to the block's clock
+latency must take the figures of the release that it integrates. In ``shift`` all four trees run
+from ``scan_clk`` through the same muxes, with the same insertion delays.
 
 Port budgets
 ------------
@@ -106,8 +99,9 @@ Port budgets
 The budgets count from the mean clock arrival at each interface's port registers. The slack
 figures are the worst over all paths from the interface's inputs and to its outputs (clock pins
 aside), setup at the slow corner and hold at whichever corner is worse. They come from ``make
-handoff`` on build 1 of release 1.1 (runs/release_1_1.rst), which times the hand-off netlist with
-its SPEF and SDC, one mode and corner per session, and writes ``build/handoff/logs/ports.txt``. Every hold minimum is at the fast corner.
+handoff`` on the release 1.2 build (runs/release_1_2.rst), which times the hand-off netlist with
+its SPEF and SDC, one mode and corner per session, and writes ``build/handoff/logs/ports.txt``.
+Every hold minimum is at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -122,32 +116,32 @@ its SPEF and SDC, one mode and corner per session, and writes ``build/handoff/lo
      - func
      - 4.5
      - 4.0
-     - 2.708 / 4.794
-     - 0.211 / 0.154
+     - 3.772 / 4.738
+     - 0.117 / 0.097
    * - ``pio_``
      - func
      - 9.0
      - 10.0
-     - 8.951 / 8.485
-     - 0.057 / 0.174
+     - 8.981 / 8.510
+     - 0.066 / 0.162
    * - ``cfg_``
      - func
      - 16.0
      - 16.0
-     - 18.983 / 21.900
-     - 0.052 / 0.165
+     - 18.981 / 21.957
+     - 0.037 / 0.148
    * - ``scan_``
      - shift
      - 10.0
      - 10.0
-     - 27.377 / 26.625
-     - 0.028 / 0.310
+     - 27.334 / 26.914
+     - 0.127 / 0.338
    * - ``*_rst_n``
      - shift
      - 10.0
      - 
-     - 22.001 / 
-     - 0.096 / 
+     - 22.273 / 
+     - 0.184 / 
 
 In ``func`` the reset pins are asynchronous inputs, bounded inside the block by their
 synchronizers. Every input is driven in the SDC by an sg13g2_buf_4 and every output loads 20 fF.
@@ -160,11 +154,12 @@ across the whole height. The chip grid should land on every strap from TopMetal2
 TopMetal2 belongs to the chip, which may route over the whole block on it. Metal1 to TopMetal1
 are obstructed over the whole outline in the abstract.
 
-The block's own static IR drop, with every TopMetal1 pin shape of a rail held at its ideal
-voltage (108 shapes on each rail), is 0.12% on ``VDD`` (1.40 mV) and 0.15% on ``VSS`` (1.79 mV) in
-the release run of release 1.1 (runs/release_1_1.rst), at the power of that run's workload
-(80.52 mW at the typical corner). The chip's grid and bumps take the rest of the 3%
-that the specification allows.
+The block draws 51.61 mW on the workload at the typical corner in the release run of release 1.2
+(runs/release_1_2.rst), against 80.52 mW in release 1.1. Half of it is in the clock buffers
+(26.28 mW) and 30.8% in the flip-flops. With every TopMetal1 pin shape of a rail held at its ideal
+voltage (108 shapes on each rail), the block's own static IR drop at that power is 0.10% on both
+``VDD`` and ``VSS`` (1.2 mV each), against 0.12% and 0.15% in release 1.1. The chip's grid and bumps
+take the rest of the 3% that the specification allows.
 
 Metal and active fill are the chip's. The block draws none, so the kit's density rules were not
 run on it, and sign-off's DRC ran without them.
@@ -186,8 +181,8 @@ The eight chains are stitched by position after placement, with a lock-up latch
 ``scan_out[N]`` is the last register's output through an AND gate with ``scan_en``, so it is low
 while ``scan_en`` is low. A chain shifts one bit per ``scan_clk`` cycle and needs as many cycles as
 it has registers; the lock-up latches add no cycle. The lengths and end registers below are those
-of build 1 of release 1.1 (runs/rebuild_739ba40.rst), the same as in the closing run of 76b1d32, as
-``flow/scan_stitch.tcl`` wrote them to
+of the release 1.2 build (commit 16a43af, runs/release_1_2.rst), as ``flow/scan_stitch.tcl`` wrote
+them to
 ``build/flow/reports/scan_chains.rpt``; register names are the final netlist's, without the
 ``$_DFF...`` suffix that synthesis gives them. The scan shift script of ``make final-checks``
 shifts a pattern through each chain end to end on the final netlist.
@@ -202,62 +197,63 @@ shifts a pattern through each chain end to end on the final netlist.
      - Last register (before ``scan_out``)
      - Domains in order
    * - 0
-     - 1053
+     - 1054
      - 2
-     - ``u_cfg_port.core_wdata[24]``
-     - ``u_tx_desc_fifo.storage[1][9]``
+     - ``u_chan_switch.order_slot[9][4]``
+     - ``u_core_pipe.u_thread_sched.gen_context[6].vector_q[12]``
      - core, port, core
    * - 1
      - 1054
      - 2
-     - ``u_tx_desc_fifo.storage[3][6]``
-     - ``u_chan_switch.g_chanend[5].u_chanend.packet_dest[12]``
+     - ``u_core_pipe.u_thread_sched.gen_context[7].vector_q[12]``
+     - ``u_chan_switch.g_chanend[0].u_chanend.fifo_storage[45]``
      - core, port, core
    * - 2
      - 1055
      - 2
-     - ``u_chan_switch.g_chanend[2].u_chanend.packet_dest[20]``
-     - ``u_chan_switch.g_chanend[4].u_chanend.fifo_storage[1][26]``
+     - ``u_chan_switch.g_chanend[1].u_chanend.fifo_storage[72]``
+     - ``u_chan_switch.g_chanend[0].u_chanend.fifo_storage[75]``
      - core, port, core
    * - 3
      - 1054
      - 2
-     - ``u_chan_switch.g_chanend[3].u_chanend.fifo_storage[3][26]``
-     - ``u_chan_switch.g_chanend[1].u_chanend.fifo_storage[0][18]``
+     - ``u_chan_switch.g_chanend[0].u_chanend.fifo_storage[11]``
+     - ``u_chan_switch.g_chanend[4].u_chanend.fifo_storage[25]``
      - core, port, core
    * - 4
-     - 1053
+     - 1054
      - 3
-     - ``u_chan_switch.g_chanend[1].u_chanend.fifo_storage[2][18]``
-     - ``u_link_tx.queue_priority[19][4]``
+     - ``u_chan_switch.g_chanend[4].u_chanend.fifo_storage[121]``
+     - ``u_link_tx.pass_storage[910]``
      - core, port, core, link
    * - 5
      - 1055
      - 2
-     - ``u_link_tx.queue_priority[18][6]``
-     - ``u_link_tx.pass_storage[80][7]``
+     - ``u_link_tx.pass_storage[415]``
+     - ``u_link_tx.pass_storage[899]``
      - link, port, link
    * - 6
      - 1054
      - 3
-     - ``u_link_tx.pass_storage[89][7]``
-     - ``u_link_tx.table_sent[4]``
+     - ``u_link_tx.pass_storage[111]``
+     - ``u_link_tx.priority_word[49]``
      - link, port, cfg, link
    * - 7
-     - 1055
+     - 1056
      - 2
-     - ``u_link_tx.table_valid[4]``
-     - ``u_link_rx.buffer_wdata[0]``
+     - ``u_link_tx.priority_word[51]``
+     - ``u_link_rx.in_check[0]``
      - link, cfg, link
 
-The chains hold 8,433 registers and 18 lock-up latches in all.
+The chains hold 8,436 registers and 18 lock-up latches in all.
 
-The release 1.2 work on main changes the test protocol in two ways that a pattern generator must
+Release 1.2 changes the test protocol in two ways that a pattern generator must
 know. Every register clock gate is open while ``test_mode`` or ``scan_en`` is high, so gated
 registers shift and capture like ungated ones, and scan does not test the gate enables. The
 registers behind each SRAM read port load 0 while ``test_mode`` is high, so capture never reads
-SRAM data. Pins, outline and chain count are unchanged. The chain lengths above are release 1.1's;
-those of the release 1.2 work are in its build's ``scan_chains.rpt`` and have not been copied here.
+SRAM data. Pins, outline and chain count are unchanged, and the chains hold three registers more
+than release 1.1's 8,433, with the same 18 lock-up latches. Since the stitch follows placement,
+every chain's end registers differ from release 1.1's.
 
 Views
 -----
@@ -411,12 +407,12 @@ cell that reaches several endpoints is divided evenly among them, so counts can 
 The slack is the class's worst hold path. The limit on the total is given in the tsu_tile
 specification, section Hold at the SRAM pins.
 
-The figures come from the final database of build 1 of release 1.1 (runs/rebuild_739ba40.rst),
-with the SPEF of each corner, as ``make final-checks`` ran it there. The
+The figures come from the final database of the release 1.2 build (commit 16a43af,
+runs/release_1_2.rst), with the SPEF of each corner, as ``make final-checks`` ran it there. The
 flow SDC leaves ``test_mode`` free, so paths that exist only in ``shift`` (reset pins, and crossings
-whose clocks meet only on ``scan_clk``) are classed with the rest. The report's classes "other
-ports" and "other", and cells with no hold path through them, each came to 0 cells. The share is of
-the 1,094,384.4 um2 of standard-cell area.
+whose clocks meet only on ``scan_clk``) are classed with the rest. No cell was left without a hold
+path through it. The share is of the 994,149.7 um2 of standard-cell area. Release 1.1 had 678 hold
+cells (11,038.8 um2, 1.01%).
 
 .. list-table::
    :header-rows: 1
@@ -428,63 +424,75 @@ the 1,094,384.4 um2 of standard-cell area.
      - Worst hold, fast (ns)
      - Worst hold, slow (ns)
    * - Macro pins
-     - 248.6
-     - 4,027.4
-     - 0.37
-     - 0.047
-     - 0.110
+     - 196.8
+     - 3,176.9
+     - 0.32
+     - 0.043
+     - 0.150
    * - Reset pins
-     - 3.0
-     - 49.0
+     - 2.9
+     - 47.9
      - 0.00
-     - 0.092
-     - 0.264
+     - 0.295
+     - 0.692
    * - Link ports (``lrx_``, ``ltx_``)
-     - 26.0
-     - 424.6
-     - 0.04
-     - 0.209
-     - 0.601
+     - 13.0
+     - 212.3
+     - 0.02
+     - 0.242
+     - 0.701
    * - Port block pins (``pio_``)
-     - 22.0
-     - 359.3
-     - 0.03
-     - 0.268
-     - 0.728
+     - 30.0
+     - 489.9
+     - 0.05
+     - 0.254
+     - 0.686
    * - Register port (``cfg_``)
-     - 6.0
-     - 98.0
-     - 0.01
-     - 0.278
-     - 0.737
-   * - Scan ports
-     - 1.0
-     - 16.3
-     - 0.00
-     - 0.193
-     - 0.590
-   * - Scan chains
-     - 57.0
-     - 930.1
+     - 47.0
+     - 767.5
      - 0.08
-     - 0.235
-     - 0.663
+     - 0.236
+     - 0.640
+   * - Scan ports
+     - 2.0
+     - 32.7
+     - 0.00
+     - 0.307
+     - 0.913
+   * - Other ports
+     - 0.1
+     - 1.1
+     - 0.00
+     - 0.773
+     - 1.972
+   * - Scan chains
+     - 83.1
+     - 1,356.2
+     - 0.14
+     - 0.194
+     - 0.675
    * - Domain crossings
-     - 288.2
-     - 4,705.8
-     - 0.43
-     - 0.083
-     - 0.358
+     - 161.1
+     - 2,630.7
+     - 0.26
+     - 0.101
+     - 0.297
    * - Same domain
-     - 26.2
-     - 428.4
-     - 0.04
-     - 0.356
-     - 0.978
+     - 18.0
+     - 293.7
+     - 0.03
+     - 0.271
+     - 0.772
+   * - Other
+     - 2.1
+     - 34.2
+     - 0.00
+     - 0.549
+     - 1.472
    * - Total
-     - 678
-     - 11,038.8
-     - 1.01
+     - 556
+     - 9,043.0
+     - 0.91
      - 
      - 
 
@@ -498,45 +506,56 @@ The worst path of each class, at the fast corner, as the report prints it:
      - Start point
      - End point
    * - Macro pins
-     - core_clk
-     - ``u_chan_switch.rx_addr[8]``
-     - ``u_rx_buffer.u_sram/B_ADDR[8]``
+     - link_clk
+     - ``u_link_rx.buffer_wdata[4]``
+     - ``u_rx_buffer.u_sram/A_DIN[4]``
    * - Reset pins
      - scan_clk
      - ``cfg_rst_n``
-     - ``u_cfg_reset_sync.stage1/RESET_B``
+     - ``u_cfg_reset_sync.stage2/RESET_B``
    * - Link ports
      - link_clk
-     - ``lrx_data[7]``
-     - ``u_link_rx.in_data[7]/D``
+     - ``lrx_check[3]``
+     - ``u_link_rx.in_check[3]/D``
    * - Port block pins
      - port_clk
-     - ``pio_in[15]``
-     - ``u_port_block.shift_in[95]/D``
+     - ``pio_in[17]``
+     - ``u_port_block.shift_in[57]/D``
    * - Register port
      - cfg_clk
-     - ``cfg_wdata[29]``
-     - ``u_cfg_port.held_wdata[29]/D``
+     - ``cfg_wdata[9]``
+     - ``u_cfg_port.held_wdata[9]/D``
    * - Scan ports
      - scan_clk
-     - ``scan_in[0]``
-     - ``u_cfg_port.core_wdata[24]/SCD``
+     - ``scan_in[7]``
+     - ``u_link_tx.priority_word[51]/SCD``
+   * - Other ports
+     - scan_clk
+     - ``link_rst_n``
+     - ``u_link_tx.buffer_access/D``
    * - Scan chains
-     - core_clk
-     - ``u_core_pipe.u_thread_sched.gen_context[2].pc_q[4]``
-     - ``u_core_pipe.u_thread_sched.gen_context[0].pc_q[4]/SCD``
+     - scan_clk
+     - ``u_link_tx.remove_mask[12]``
+     - ``u_link_tx.queue_valid[12]/SCD``
    * - Domain crossings
      - scan_clk
-     - ``u_port_block.snapshot_port[2][18]``
-     - ``u_port_block.snapshot_core[50]/D``
+     - ``u_port_block.snapshot_port[44]``
+     - ``u_port_block.snapshot_core[76]/D``
    * - Same domain
+     - scan_clk
+     - ``u_link_rx.local_poison``
+     - ``u_link_rx.desc[14]/D``
+   * - Other
      - link_clk
-     - ``u_link_rx.pass_priority[5]``
-     - ``u_link_tx.arrival_priority[5]/D``
+     - ``u_link_rx.buffer_access``
+     - ``u_rx_buffer.u_a_clock_gate.u_cell/GATE``
 
-The same paths are the worst at the slow corner. Register names are given without the ``$_DFF...``
+At the slow corner the same paths are the worst, except in three classes: ``scan_in[0]`` to
+``u_chan_switch.order_slot[9][4]/SCD`` (scan ports), ``u_rx_desc_fifo.u_read_pointer_sync.stage1[1]``
+to ``u_link_rx.desc[4]/SCD`` on ``link_clk`` (scan chains) and ``u_link_rx.cfg_rdata[22]`` to
+``u_cfg_port.link_result[22]/D`` (same domain). Register names are given without the ``$_DFF...``
 suffix of the netlist.
 
-No cell is left without a hold path through it. ``tests/cases/hold_report_sram_delays.tcl`` puts
+``tests/cases/hold_report_sram_delays.tcl`` puts
 eight more delay cells in front of every SRAM address, data and mask pin, which takes the total far
 over its limit, and ``make checks-cases`` requires the report to fail on that database.

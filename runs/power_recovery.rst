@@ -746,17 +746,186 @@ and the antenna check that 7455ceb added to every round stopped it. Earlier buil
 to the next round's antenna repair (the routed stage of 3db72b0 kept one). Since 750a037 the check
 runs in the last round only. No later build was run.
 
+Clean build of 16a43af
+~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 16a43af mends the clock pin that failed e7d483c. The tree builder leaves a few registers on
+trunk nets that also drive leaf buffers, and the flow gives those registers a leaf buffer of their
+own (``flow/cts_trunk_registers.tcl``). It used to place one buffer at the centroid of every such
+net's registers, so ``u_link_tx.ltx_start`` and ``u_link_rx.u_route_table.clock_enable_q``, 460 um
+apart, shared one buffer with 230 um of wire to each. Now the registers of a net are grouped into
+clusters whose box stays within 150 um of half perimeter, and each cluster gets its own buffer. On
+the placement of e7d483c the tree stage then made 34 such buffers instead of 29, and the estimate at
+``ltx_start``'s clock pin fell to 0.026 ns at the slow corner.
+
+``make signoff`` in a fresh clone of 16a43af, with an empty build folder, started at 13:12 and was
+neither advanced nor restarted. It ended at 14:56 with exit status 0 and **SIGNOFF PASS**: 29
+checks passed, and frozen, rebuilt, levels, faults and record had nothing to judge (``record``
+wrote the figures to runs/signoff.csv). The build includes 750a037's ECO change, but no round of
+this build took the path that it added: all four rounds printed the router's rerouting line (91,
+13, 6 and 4 nets, overflow 0 in each), so the route without that line is still exercised only in
+the run on e7d483c's database described above.
+
+* Worst setup +0.114 ns, ``u_cfg_port.core_addr[0]`` to ``u_core_pipe.u_thread_sched.gen_context[0].pc_q[2]``
+  (func, slow corner). Worst hold +0.037 ns (func, fast corner). Shift hold at the fast corner read +0.042 ns, where e7d483c read
+  +0.001 ns from ``scan_in[0]`` before the scan inputs' hold budget of fd5aff4.
+* Worst clock-pin slew 107.6 ps at the typical corner (limit 150 ps), against 193.3 ps in e7d483c.
+* The flow's own worst setup slack by stage: placement -0.01 ns, tree 0.10 ns, global route 0.27 ns,
+  ECO rounds 0.24, 0.07, 0.18 and 0.15 ns, all with hold at 0.04 ns.
+
+The project's own checks on the final views passed (``make final-checks`` in the same make run):
+the four-state reset check on the RTL and the final netlist, the scan shift simulation through all
+eight chains, the hold share (0.91%, 556 cells), the clock report, the floorplan check and every bad
+input. From the clock report at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Insertion limit (ns)
+   * - core_clk
+     - 4540
+     - 1.735
+     - 2.116
+     - 0.381
+     - 2.70
+   * - link_clk
+     - 3301
+     - 1.711
+     - 2.100
+     - 0.389
+     - 2.70
+   * - port_clk
+     - 485
+     - 1.337
+     - 1.638
+     - 0.302
+     - 3.50
+   * - cfg_clk
+     - 110
+     - 1.900
+     - 2.061
+     - 0.161
+     - none
+
+Power and area against release 1.1 and the earlier gated builds (sign-off figures, typical corner,
+the workload run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c37cea3 (release 1.1, clean build)
+     - df7d906 (signed off)
+     - e7d483c (not signed off)
+     - 16a43af (signed off)
+   * - ``power_mw``
+     - 80.326
+     - 55.963
+     - 51.585
+     - 51.609
+   * - clock power (mW)
+     - 36.037
+     - 33.227
+     - 28.869
+     - 28.882
+   * - sequential power (mW)
+     - 35.700
+     - 15.903
+     - 15.913
+     - 15.916
+   * - combinational power (mW)
+     - 3.633
+     - 3.261
+     - 3.232
+     - 3.239
+   * - macro power (mW)
+     - 4.956
+     - 3.572
+     - 3.572
+     - 3.572
+   * - ``cell_area_um2``
+     - 1,094,858
+     - 1,023,483
+     - 994,122
+     - 994,150
+   * - scan flip-flops (um2)
+     - 536,224
+     - 536,435
+     - 536,509
+     - 536,507
+   * - logic (um2)
+     - 306,991
+     - 221,874
+     - 221,326
+     - 221,257
+   * - clock gates (cells, um2)
+     - 43 with muxes and latches, 1,250
+     - 2,001, 61,720
+     - 1,547, 47,717
+     - 1,547, 47,717
+   * - clock buffers (cells, um2)
+     - 1,615, 72,578
+     - 2,162, 70,765
+     - 2,424, 67,465
+     - 2,429, 67,692
+   * - repair and wire buffers (um2)
+     - 100,159
+     - 91,961
+     - 92,877
+     - 93,041
+   * - tie cells (cells, um2)
+     - 7,729, 56,094
+     - 2,928, 21,250
+     - 1,189, 8,629
+     - 1,189, 8,629
+   * - hold cells (um2)
+     - 12,011
+     - 9,177
+     - 9,215
+     - 9,043
+
+Against release 1.1's clean build, power fell by 28.7 mW (35.7%) and standard-cell area by 100,708
+um2 (9.2%). The tile is 5,850 um2 under the area target. Half the power is still in the clock
+buffers (26.28 mW, of which 15.28 mW on ``core_clk``), and 30.8% in the flip-flops (15.89 mW,
+nearly all internal power), which the gates reduce only where a register group is idle (section
+Clock gate activity).
+
 I/O read at sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
 The die-crossing I/O read is no longer the worst path of a gated build. Sign-off's worst setup path
-was ``u_cfg_port.core_addr[0]`` to ``pc_q`` in both df7d906 (+0.469 ns) and e7d483c (+0.266 ns), so
-the I/O read has at least that slack there. Timed by the project's own STA on sign-off's
-slow-corner SPEF of e7d483c, without sign-off's 1.12 scaling of capacitance, its worst path runs from
-``u_core_pipe.u_pipe_execute.ma_addr[7]`` through five fanout buffers of the address decode and
-three wire buffers to ``u_chan_switch.io_rdata[12]`` at +0.518 ns, and to
-``u_port_block.io_rdata[5]`` at +0.810 ns (df7d906: +0.846 ns and +1.088 ns). The register stage
-of PR-3 is not built.
+was ``u_cfg_port.core_addr[0]`` to ``pc_q`` in df7d906 (+0.469 ns), e7d483c (+0.266 ns) and
+16a43af (+0.114 ns), so the I/O read has at least that slack there. The project's own STA
+(ideal clocks, the slow-corner library, sign-off's slow-corner SPEF without its 1.12 scaling of
+capacitance) times its worst paths as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - To ``u_chan_switch.io_rdata`` (ns)
+     - To ``u_port_block.io_rdata`` (ns)
+   * - df7d906
+     - +0.846
+     - +1.088
+   * - e7d483c
+     - +0.518 (bit 12)
+     - +0.810 (bit 5)
+   * - 16a43af
+     - +0.401 (bit 6)
+     - +0.872 (bit 0)
+
+In 16a43af the worst one starts at ``u_core_pipe.u_pipe_execute.ma_addr[7]`` (0.65 ns clock to
+output), passes five fanout buffers of the address decode (``fanout14357``, ``fanout14354``,
+``fanout13381``, ``fanout8768``, ``fanout8765``) and the decode and read-mux gates, and crosses the
+die through five wire buffers (``wire8534``, ``wire8533``, ``wire8179``, ``wire8178``, ``wire8177``),
+arriving at 7.666 ns against 8.067 ns required. The register stage of PR-3 is not built, and no
+placement region holds the read muxes.
 
 Antennas at the SRAM edges, a stricter deck
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -338,6 +338,19 @@ named in the first column.
      - 0
      - 994,122
      - 50.89% at the floorplan
+   * - :doc:`power_recovery` (clean build of 16a43af), :doc:`release_1_2`
+     - 16a43af
+     - routed, signed off: SIGNOFF PASS, and the release run
+     - 0.11 / 0
+     - 0.87 / 0
+     - 8.50 / 0
+     - 18.24 / 0
+     - 16.271
+     - 0.037
+     - 0
+     - 0
+     - 994,150
+     - 50.89% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
@@ -349,7 +362,8 @@ The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off r
 as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows the placed ``link_tx`` of run
 signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249, and ``placed_6d154a4.png`` that of the
 clean build of 6d154a4 (:doc:`power_recovery`). ``routed_a6db8a6.png`` is the final layout of the
-clean build of a6db8a6 (:doc:`rebuild_a6db8a6`), and ``routed_e7d483c.png`` that of the clean build
-of e7d483c (:doc:`power_recovery`).
+clean build of a6db8a6 (:doc:`rebuild_a6db8a6`), ``routed_e7d483c.png`` that of the clean build
+of e7d483c (:doc:`power_recovery`), and ``routed_16a43af.png`` that of the clean build of 16a43af,
+the release 1.2 build (:doc:`release_1_2`).
 
 .. image:: routed.png
