@@ -377,9 +377,10 @@ survivors:
   the locked bench.
 * 20 (all): ``id_valid`` stuck at 1 in ``rs1_read_enable`` (rtl/pipe_fetch.sv, line 87). The
   register-file read port would then read in every cycle; this is believed to change only power,
-  but that is not proved.
+  but that is not proved. It was since proved equivalent (below).
 * 101 (control): the mutant numbered 103 before, in ``u_tx_crossing`` (rtl/crossing_ctrl.sv). The
-  earlier proof of its equivalence was made on the RTL of commit 739ba40.
+  earlier proof of its equivalence was made on the RTL of commit 739ba40. It was since proved
+  equivalent on the gated RTL (below).
 
 The proofs of the section above (scripts/mutant4_equiv.sby, scripts/mutant103_equiv.sby and their
 cases in tests/cases) were made on the ungated RTL. They no longer match the RTL at 2d9f8e0 and
@@ -392,3 +393,123 @@ of the new terms was drawn. The RTL without the ``test_mode`` term failed the sh
 report (the CI run recorded in runs/power_recovery.rst), so a mutant that dropped it would be seen
 there, but the sign-off command's mutant check runs only the bench, where it would survive. Such a
 mutant was not run through the placement report.
+
+Mutants 20 and 101 proved equivalent on the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both proofs work as those of release 1.1. The RTL and a copy with the check's one change
+(tests/cases/pipe_fetch_mutant20.sv and tests/cases/crossing_ctrl_mutant101.sv) are read as two
+designs, and SymbiYosys proves by k-induction (smtbmc with yices) from an all-zero start that the
+compared signals agree in every cycle. ``make mutant-proofs`` runs both on the RTL of commit 16a43af.
+
+The clock gates needed two new models. The solver steps every register in every step, whatever
+drives its clock, so a register behind a gate would load in every cycle and the gating would drop
+out of the proof. We map every flip-flop to a register of the solver's step that loads only while
+its clock net is high (tests/cases/gated_flops_map.v), tie the domain clock high and let the model
+of ``sg13g2_slgcp_1`` pass its enable (tests/cases/gate_cycle_models.v). A gated register then
+loads in exactly the cycles whose enable is high, as behind the cell's latch. An asynchronous reset
+shows at the output at once and clears the register at the next step. The same file models the
+register-file macro ``RM_IHPSG13_2P_256x32_c2_bm_bist`` one cycle at a time without its words: a
+read loads a value that both copies share as an input. That is only as good as the real words while
+both copies make the same accesses, so every access of the four macro ports (strobe, address, data
+and mask) and both macro outputs are compared too. The local-memory macro is declared there by its
+ports alone, because the run on mutant 20 removes the banks.
+
+Mutant 20 is checked on ``core_pipe`` itself. The read port's clock gate takes
+``register_read_valid`` (``id_valid``) alone, so the mutant cannot make the macro read in a bubble.
+The macro's enables rise while its clock is held off, and what really changes is ``read_pending``,
+so the output register reloads the macro's unchanged output after a bubble whose instruction word
+has an rs1. The entry above, that the port would read in every cycle, was wrong on this point. An
+instruction that uses rs1 always reloads that register from its own read one cycle earlier, the
+same in both copies. The script removes the scheduler, bank arbiter and local-memory banks from
+``core_pipe``, so their outputs become free inputs shared by both copies, and compares the rest at
+their boundary through tests/cases/pipe_observer.sv, which is bound into ``core_pipe``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal of ``core_pipe``
+     - Compared
+   * - ``data_valid``, ``io_valid``, ``retire_valid``, ``lookup_thread``
+     - in every cycle
+   * - ``data_write``, ``data_addr``, ``data_wdata``, ``data_byte_enable``
+     - while ``data_valid`` is high
+   * - ``io_write``, ``io_thread``, ``io_addr``, ``io_wdata``
+     - while ``io_valid`` is high
+   * - the ten ``retire_*`` signals
+     - while ``retire_valid`` is high
+   * - every macro port access and both macro outputs
+     - in every cycle
+
+The operand registers and the values carried by bubbles are not compared, because the mutant does
+change them. That each consumer takes a request only with its valid was read from the RTL and not
+proved: the bank arbiter takes the data request only with ``data_hit``, the scheduler takes
+``data_bank`` with ``data_bank_busy`` and the retire through ``retire_mask``, and the event unit,
+port block and channel switch decode ``io_valid`` into every write enable and read-data register.
+
+Mutant 101 is checked as before on the link side of the transmit crossing, its two FIFOs and
+``link_tx`` (tests/cases/tx_link_side.sv, now with ``gate_test`` as a free input). The script and
+mutant copy of release 1.1 were renamed for the new number (scripts/mutant101_equiv.sby) and
+updated. Every ``core_clk`` register, 20 in all with the descriptor FIFO's gated words, is removed
+and its output becomes a shared input. Besides the names of release 1.1, the enable and clock of ``link_tx``'s
+queue-valid gate are not compared, because the gate opens on the crossing close, which the mutant
+holds longer. The register behind it is compared. The script counts 576 assertions.
+
+Each script also has a task ``variant`` that runs the same proof on a copy that does change
+behaviour, and ``make mutant-proofs`` requires it to fail with a trace from the base case. For
+mutant 20 that copy loads ``rr_rs1_read`` with 1, so an instruction without rs1 takes the stale
+operand register (tests/cases/pipe_fetch_stale_operand.sv). For mutant 101 it holds
+``link_answer`` low, so the link side never answers (tests/cases/crossing_ctrl_no_answer.sv). The
+run of ``make mutant-proofs`` took 62 s, with lines from its output::
+
+  [build/mutant_proofs/mutant20] summary: successful proof by k-induction.
+  [build/mutant_proofs/mutant20] DONE (PASS, rc=0)
+  [build/mutant_proofs/mutant20_variant] summary:   failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_605 at  step 6
+  [build/mutant_proofs/mutant20_variant] DONE (FAIL, rc=2)
+  [build/mutant_proofs/mutant101] summary: successful proof by k-induction.
+  [build/mutant_proofs/mutant101] DONE (PASS, rc=0)
+  [build/mutant_proofs/mutant101_variant] summary:   failed assertion equiv._witness_.assert_auto_equiv_make_cc_141_add_eq_assertion_assert_6308 at  step 3
+  [build/mutant_proofs/mutant101_variant] DONE (FAIL, rc=2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Depth
+     - Result
+     - Time
+   * - mutant 20
+     - 12
+     - proved by k-induction
+     - 8 s
+   * - variant of 20
+     - 12
+     - fails at step 6, where a store's bank request differs
+     - 1 s
+   * - mutant 101
+     - 8
+     - proved by k-induction
+     - 46 s
+   * - variant of 101
+     - 8
+     - fails at step 3, where ``link_acknowledge`` and ``link_ready`` differ
+     - 4 s
+
+Before the macro outputs were compared, the proof of 20 passed its base case and failed its
+induction step: the step started from two different stale macro outputs, and ``test_mode`` held the
+macro's clock off in the cycle of a read, so the output register loaded them. A one-off bounded run
+with ``read_pending`` compared as well failed at step 1, so the mutant's change is reached in this
+model and the proof is not passing on a scope that hides it.
+
+The sign-off command's mutant check still counts 20 and 101 as survivors, since it runs only the
+locked bench. Not checked: the proofs start from zeros, not from an arbitrary power-up state shared
+by both copies. Mutant 20 is proved at the boundary of the pipeline, and what lies beyond it was
+read only. The gate and macro models were written from the PDK's cell and functional models and
+not compared with them by simulation, and the BIST ports are left out because ``sram_regfile`` ties
+them off. The proofs cover function only. Read from the RTL and not run: after scan stitching the
+mutated logic also feeds flip-flops that capture (``read_pending`` for 20, the FIFO clear holds for
+101), so from some shifted-in states a scan pattern would tell both mutants from the RTL.
+
+Mutant 4's proof (scripts/mutant4_equiv.sby) is not in ``make mutant-proofs``. Its copy of
+``sram_route`` predates the gated RTL and no longer elaborates (``port 'gate_test' does not exist
+in 'sram_route'``), and the check decides mutant 4 itself.

@@ -23,6 +23,7 @@ step() {
 
 step bench make coverage
 step header make header-test
+step proofs make mutant-proofs
 step place make place
 step early make early
 step floorplan make check-floorplan

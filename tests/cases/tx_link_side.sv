@@ -1,6 +1,8 @@
-// Transmit crossing, its two FIFOs and link_tx, wired as in tsu_tile, for the formal runs on mutant 103
+// Transmit crossing, its two FIFOs and link_tx, wired as in tsu_tile, for the formal runs on mutant 101
 
 module tx_link_side (
+  input  logic        gate_test,
+
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_busy,
@@ -60,6 +62,7 @@ module tx_link_side (
     .DEPTH         (4),
     .POINTER_RESET (1'b0)
   ) u_tx_desc_fifo (
+    .gate_test   (gate_test),
     .write_clk   (core_clk),
     .write_rst_n (core_rst_n),
     .write_clear (core_clear),
@@ -85,6 +88,7 @@ module tx_link_side (
     .DEPTH         (4),
     .POINTER_RESET (1'b0)
   ) u_tx_return_fifo (
+    .gate_test   (gate_test),
     .write_clk   (link_clk),
     .write_rst_n (link_rst_n),
     .write_clear (link_clear),
@@ -102,6 +106,7 @@ module tx_link_side (
   link_tx u_link_tx (
     .clk            (link_clk),
     .rst_n          (link_rst_n),
+    .gate_test      (gate_test),
     .link_enable    (link_enable),
     .pass_valid     (pass_valid),
     .pass_start     (pass_start),

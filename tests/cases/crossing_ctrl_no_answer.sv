@@ -1,4 +1,4 @@
-// Mutant 103 of the mutant check: rtl/crossing_ctrl.sv with '~link_acknowledge' stuck at 1 in link_answer
+// Variant that the mutant 101 proof must reject, made by hand from rtl/crossing_ctrl.sv with one change: '~link_acknowledge' stuck at 0 in link_answer
 // Crossing state of one packet buffer, with a core side and a link side
 //
 // Each side keeps request, acknowledge and ready registers that the other side sees only through
@@ -122,7 +122,7 @@ module crossing_ctrl (
     .sync_out ({core_ready_synced, core_acknowledge_synced, core_request_synced})
   );
 
-  assign link_answer = core_request_synced & 1'b1;
+  assign link_answer = core_request_synced & 1'b0;
   assign link_granted = link_request & core_acknowledge_synced;
   assign link_close = link_answer | link_granted;
   assign link_clear = link_close;

@@ -93,8 +93,11 @@ Open, or not checked:
   section I/O read at sign-off).
 - Review rows PR-10 to PR-12 are open and listed (doc/design_review.rst).
 - Mutants 18, 20 and 101 survive the sign-off command's mutant check on the gated RTL, which runs
-  only the locked testbench. Mutant 18 is caught by `make header-test` outside the locked bench
-  (runs/mutants.rst). The proofs of release 1.1 for mutants 4 and 103 were made on the ungated RTL.
+  only the locked testbench. Mutant 18 is caught by `make header-test` outside the locked bench,
+  and 20 and 101 are proved equivalent to the RTL by `make mutant-proofs`, from an all-zero state
+  on cycle models of the clock gate and the register-file macro that were not simulated against
+  the kit's models (runs/mutants.rst). Mutant 4's proof of release 1.1 no longer elaborates on the
+  gated RTL, and the sign-off command's own check now decides mutant 4.
 - Icarus 13 evaluates a generate index compared in a port connection as unknown, so in the
   four-state reset check's RTL stage the enables of link_tx's header and table gates are unknown.
   That stage passes on its outputs; the netlist stage simulates the synthesized cells instead.
@@ -150,10 +153,11 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make checks` | the four-state reset, scan shift, hold-share and clock-tree scripts (`make final-checks` runs them on the final views) |
 | `make route-cases` | bad inputs for the incremental-route, ECO legalization, ECO antenna and gate clone checks, each of which must stop its check (in `make final-checks`) |
 | `make header-test` | a directed test of link_tx's pass-through header priority, outside the locked testbench, which must pass on the RTL and fail on mutant 18 |
+| `make mutant-proofs` | the k-induction proofs that mutants 20 and 101 are equivalent to the RTL, each of which must also reject a copy that changes behaviour |
 | `make model` | the Murphi models of the crossings and the east output (outside CI) |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
-The test command is `make ci`. It runs the testbench with coverage and mutants, the header test, the flow through
+The test command is `make ci`. It runs the testbench with coverage and mutants, the header test, the mutant proofs, the flow through
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
 check, and ends with a line `ci: N passed, N failed`.
