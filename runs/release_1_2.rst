@@ -7,8 +7,9 @@ function, pins, outline and timing targets, and draws 51.61 mW on the workload a
 the clean build of release 1.1 (c37cea3), with 994,150 um2 of standard cells against 1,094,858 um2.
 How each step got there is in runs/power_recovery.rst. The commit that records this release
 changes only records and documents against 16a43af (``README.md``, ``doc/``, ``runs/``, with
-``runs/signoff.csv`` as that build's ``--record`` wrote it), so a ``make signoff`` of it builds and
-judges the same files.
+``runs/signoff.csv`` as that build's ``--record`` wrote it). Later commits add only checks that
+``make signoff`` does not run (the mutant proofs with their test files and CI step), so a ``make
+signoff`` of any of them builds and judges the same files as the release build.
 
 Build
 -----
@@ -124,7 +125,8 @@ Not checked or open
 
 * Mutants 18, 20 and 101 survive the sign-off command's mutant check, which runs only the locked
   testbench (runs/mutants.rst). Mutant 18 is caught by ``make header-test`` outside the locked
-  testbench.
+  testbench, and 20 and 101 are proved equivalent to the RTL by ``make mutant-proofs``, which was
+  added after the build and reads only the RTL and its own test files.
 * The kit's density rules were not run, since the block draws no fill.
 * The I/O read register stage of design review PR-3 is not built; the read has +0.401 ns on the
   project's own STA (runs/power_recovery.rst, section I/O read at sign-off).
