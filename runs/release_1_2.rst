@@ -132,3 +132,5 @@ Not checked or open
   project's own STA (runs/power_recovery.rst, section I/O read at sign-off).
 * The ECO path added in 750a037 for an incremental route without the router's rerouting line was
   not taken in this build, so it has been run only on the second-round database of e7d483c.
+* An ECO round whose repairs change nothing still starts the router, since the skip that 7455ceb
+  added left a net open in the build of e7d483c and was taken out in 750a037.
