@@ -290,14 +290,18 @@ the synthesized and final netlists.
      - compared: worst +0.764 ns over 63 pins (the gates and their clones) in the clean build of
        a6db8a6, against +0.847 ns over 8 pins in c37cea3; 0.083 ns less, met
    * - PR-10
-     - The thread vector gate, and 22 other gates (context, ``link_rx`` counters, ``link_tx``),
-       have a reset in their enable's cone, against the rule of PR-5. An asynchronously asserted
-       reset reaches the gate's latch untimed. The reset stays asserted for at least one more
-       edge, so the registers are cleared cleanly then.
+     - 23 gates have a domain reset synchronizer's output in their enable's cone, against the rule
+       of PR-5: the eight thread vector gates (one per thread, where this row first named one),
+       the eight context gates, three ``link_rx`` counter gates (corrected, drop and header error)
+       and four ``link_tx`` gates (pass count, queue valid, read and write pointers). An
+       asynchronously asserted reset reaches the gate's latch untimed. The reset stays asserted
+       for at least one more edge, so the registers are cleared cleanly then.
      - low
      - None in the RTL of release 1.2; the plan's rule stands and these gates are listed here.
-     - a netlist check on every gate enable's start points (not written)
-     - open, listed
+     - ``make gate-enables``: the start points of every gate's enable in ``func``, against its
+       accepted list, with bad inputs in ``make checks-cases``
+     - open, listed, now checked: 23 reset gates, all accepted, on the synthesized netlist of
+       e6adb34 and the final database of 16a43af (350 gates)
    * - PR-11
      - Two gate enables in ``chan_switch`` (capacity and poison counters) read ``link_clk`` FIFO
        words, safe only because the FIFO's empty flag masks them. The held-request and read-data
@@ -305,8 +309,11 @@ the synthesized and final netlists.
        treat any crossing into a gate's enable as held data, so an unmasked one would pass.
      - low
      - None in the RTL.
-     - a check that lists crossing end points on gate enable pins (not written)
-     - open, listed
+     - ``make gate-enables``, which lists every gate enable with a start point on another clock
+       or at an input port
+     - open, listed, now checked: the two ``chan_switch`` gates read ``u_rx_desc_fifo`` words (48
+       and 28 bits) and the two ``cfg_port`` gates read ``cfg_req``, all accepted, on the same
+       netlist and database as PR-10
    * - PR-12
      - Gated registers with an asynchronous reset whose enable has no reset term keep their
        initial value in a two-state simulation that starts with the reset already low (for

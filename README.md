@@ -155,6 +155,7 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make checks` | the four-state reset, scan shift, hold-share and clock-tree scripts (`make final-checks` runs them on the final views) |
+| `make gate-enables` | the start points of every clock gate's enable in func mode, on the synthesized netlist, against the accepted reset, other-clock and input-port gates (design review PR-10 and PR-11) |
 | `make route-cases` | bad inputs for the incremental-route, ECO legalization, ECO antenna and gate clone checks, each of which must stop its check (in `make final-checks`) |
 | `make header-test` | a directed test of link_tx's pass-through header priority, outside the locked testbench, which must pass on the RTL and fail on mutant 18 |
 | `make mutant-proofs` | the k-induction proofs that mutants 20 and 101 are equivalent to the RTL, each of which must also reject a copy that changes behaviour |
