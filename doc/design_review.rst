@@ -299,7 +299,7 @@ the synthesized and final netlists.
      - low
      - None in the RTL of release 1.2; the plan's rule stands and these gates are listed here.
      - ``make gate-enables``: the start points of every gate's enable in ``func``, against its
-       accepted list, with bad inputs in ``make checks-cases``
+       accepted list, with bad inputs in ``make gate-enables-cases``
      - open, listed, now checked: 23 reset gates, all accepted, on the synthesized netlist of
        e6adb34 and the final database of 16a43af (350 gates)
    * - PR-11

@@ -27,6 +27,7 @@ step proofs make mutant-proofs
 step place make place
 step early make early
 step floorplan make check-floorplan
+step gates make gate-enables gate-enables-cases
 
 if ((failed > 0)); then
   echo "failed steps: ${failed_steps[*]}"

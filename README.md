@@ -91,7 +91,10 @@ Open, or not checked:
   worst path: on the project's own STA with sign-off's slow-corner SPEF of 16a43af it has +0.401 ns
   to `u_chan_switch.io_rdata` and +0.872 ns to `u_port_block.io_rdata` (runs/power_recovery.rst,
   section I/O read at sign-off).
-- Review rows PR-10 to PR-12 are open and listed (doc/design_review.rst).
+- Review rows PR-10 to PR-12 are open and listed (doc/design_review.rst). The gates of PR-10 and
+  PR-11 are now held to an accepted list by `make gate-enables`; the masking logic that makes them
+  safe is not checked. PR-12 needs a bench run with random initial values, which the locked bench
+  does not allow.
 - Mutants 18, 20 and 101 survive the sign-off command's mutant check on the gated RTL, which runs
   only the locked testbench. Mutant 18 is caught by `make header-test` outside the locked bench,
   and 20 and 101 are proved equivalent to the RTL by `make mutant-proofs`, from an all-zero state
@@ -155,7 +158,7 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make checks` | the four-state reset, scan shift, hold-share and clock-tree scripts (`make final-checks` runs them on the final views) |
-| `make gate-enables` | the start points of every clock gate's enable in func mode, on the synthesized netlist, against the accepted reset, other-clock and input-port gates (design review PR-10 and PR-11) |
+| `make gate-enables`, `make gate-enables-cases` | the start points of every clock gate's enable in func mode, on the synthesized netlist, against the accepted reset, other-clock and input-port gates (design review PR-10 and PR-11); the cases target runs its two bad inputs, each of which must fail the check |
 | `make route-cases` | bad inputs for the incremental-route, ECO legalization, ECO antenna and gate clone checks, each of which must stop its check (in `make final-checks`) |
 | `make header-test` | a directed test of link_tx's pass-through header priority, outside the locked testbench, which must pass on the RTL and fail on mutant 18 |
 | `make mutant-proofs` | the k-induction proofs that mutants 20 and 101 are equivalent to the RTL, each of which must also reject a copy that changes behaviour |
@@ -164,8 +167,8 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 
 The test command is `make ci`. It runs the testbench with coverage and mutants, the header test, the mutant proofs, the flow through
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
-check, and ends with a line `ci: N passed, N failed`.
+macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan
+check, and the gate enable check with its bad inputs, and ends with a line `ci: N passed, N failed`.
 
 ## Documents
 
