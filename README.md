@@ -99,8 +99,10 @@ Open, or not checked:
   only the locked testbench. Mutant 18 is caught by `make header-test` outside the locked bench,
   and 20 and 101 are proved equivalent to the RTL by `make mutant-proofs`, from an all-zero state
   on cycle models of the clock gate and the register-file macro that were not simulated against
-  the kit's models (runs/mutants.rst). Mutant 4's proof of release 1.1 no longer elaborates on the
-  gated RTL, and the sign-off command's own check now decides mutant 4.
+  the kit's models (runs/mutants.rst). The proofs cover the functional mode only; read from the
+  RTL and not run, a scan pattern could tell both mutants from the RTL. Mutant 4's proof of
+  release 1.1 no longer elaborates on the gated RTL, and the sign-off command's own check now
+  decides mutant 4.
 - Icarus 13 evaluates a generate index compared in a port connection as unknown, so in the
   four-state reset check's RTL stage the enables of link_tx's header and table gates are unknown.
   That stage passes on its outputs; the netlist stage simulates the synthesized cells instead.
@@ -119,7 +121,8 @@ Open, or not checked:
 ## Releases
 
 Release 1.2 is the tile of the clean build of commit 16a43af, recorded by the commit that adds
-runs/release_1_2.rst, which changes only records and documents against 16a43af. Delivered: the same
+runs/release_1_2.rst, which changes only records and documents against 16a43af; later commits add
+only checks that `make signoff` does not run. Delivered: the same
 set of views as release 1.1, rebuilt by `make handoff` from the release 1.2 build, with
 doc/integration.rst updated to its clocks, port budgets, scan chains and hold cells. Checked by:
 `make signoff` from a clean clone in one piece (SIGNOFF PASS) and `signoff run --release` on its
