@@ -8,8 +8,9 @@ the clean build of release 1.1 (c37cea3), with 994,150 um2 of standard cells aga
 How each step got there is in runs/power_recovery.rst. The commit that records this release
 changes only records and documents against 16a43af (``README.md``, ``doc/``, ``runs/``, with
 ``runs/signoff.csv`` as that build's ``--record`` wrote it). Later commits add only checks that
-``make signoff`` does not run (the mutant proofs with their test files and CI step), so a ``make
-signoff`` of any of them builds and judges the same files as the release build.
+``make signoff`` does not run (the mutant proofs and the gate enable check, with their test files
+and CI steps), so a ``make signoff`` of any of them builds and judges the same files as the release
+build.
 
 Build
 -----
