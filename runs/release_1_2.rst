@@ -133,5 +133,8 @@ Not checked or open
   project's own STA (runs/power_recovery.rst, section I/O read at sign-off).
 * The ECO path added in 750a037 for an incremental route without the router's rerouting line was
   not taken in this build, so it has been run only on the second-round database of e7d483c.
-* An ECO round whose repairs change nothing still starts the router, since the skip that 7455ceb
-  added left a net open in the build of e7d483c and was taken out in 750a037.
+* An ECO round with nothing to mend keeps the routed database without starting the router, but no
+  round of this build took that path, since each began with electrical violations (136, 19, 7 and
+  6 on the flow's own constraints). A round that ran repairs always routes, even when they changed
+  no cell or net, since the skip that 7455ceb added for that case left a net open in the build of
+  e7d483c and was taken out in 750a037.

@@ -108,10 +108,13 @@ Open, or not checked:
   That stage passes on its outputs; the netlist stage simulates the synthesized cells instead.
 - The ECO path for an incremental route without the router's rerouting line (750a037) was not
   taken in the release build; it was run only on one ECO round of e7d483c's database.
-- An ECO round whose repairs change nothing still starts the router. The skip of 7455ceb was taken
-  out in 750a037, because the resizer's trial edits can leave a routed net open while the round
-  counts no change (the build of e7d483c). A round could skip safely only when no repair runs at
-  all, and that is not built.
+- An ECO round with nothing to mend (setup and hold slack at least 0 and no electrical violation
+  on the extraction) keeps the routed database and does not start the router, but no build has
+  taken that path: every round of the release build began with electrical violations (136, 19, 7
+  and 6), and the final database still shows 5 on the flow's own constraints. A round that ran
+  repairs always routes, even when they changed no cell or net, because the resizer's trial edits
+  can leave a routed net open while the round counts no change (the build of e7d483c, mended in
+  750a037).
 - No clean build of release 1.1 with the hold margin of 6d154a4 was run; release 1.2 supersedes it.
 - DRC density rules are not switched on in `signoff/tsu_tile.toml`, because the block draws no
   metal or active fill; fill is the chip's (doc/integration.rst). The release run's DRC left out
