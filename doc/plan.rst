@@ -538,9 +538,9 @@ Floorplan
 
 Utilization is (standard-cell area + SRAM area) / core area at the floorplan, with the synthesized
 netlist before scan. The nine SRAMs take 1.122 mm2. The outline is about 2.1:1, long west to east,
-at 53% utilization, and is fixed at RTL freeze. Release 1.1 froze it at a core of 2699.04 x
-1285.20 um (die 2719.20 x 1307.88 um). Later releases keep that outline, so their utilization at
-the floorplan is at most 53%.
+at 53% utilization, and is fixed at RTL freeze at a core of 2699.52 x 1285.20 um (die 2719.68 x
+1307.88 um, 3,557,015 um2). Later releases keep that outline, so their utilization at the
+floorplan is at most 53%.
 
 Every SRAM is placed R0 or MX. Their pins are all on one long edge in Metal2, and their supply
 pins are upright Metal4 stripes, so a rotated macro would have its supply stripes parallel to the

@@ -4,9 +4,9 @@
 set floorplan_utilization 0.53
 set floorplan_aspect_ratio 2.1
 set floorplan_core_margin 10.0
-# The outline was fixed at RTL freeze by release 1.1's synthesis at the starting utilization. Later
-# releases keep it, so the utilization is now at most the starting one.
-set floorplan_core_width 2699.04
+# Outline fixed at RTL freeze (die 2719.68 x 1307.88 um). Later netlists keep it, so the utilization is
+# now at most the starting one.
+set floorplan_core_width 2699.52
 set floorplan_core_height 1285.20
 set macro_channel 40.0
 set macro_halo 20.0

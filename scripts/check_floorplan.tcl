@@ -8,7 +8,7 @@ set settings_file [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTIN
 # Targets of the floorplan and scan plan
 set target_utilization 53.0
 set utilization_tolerance 0.5
-set target_core_width 2699.04
+set target_core_width 2699.52
 set target_core_height 1285.20
 set target_aspect_ratio 2.1
 set aspect_tolerance 0.1

@@ -98,8 +98,11 @@ min = 1000
 figure = "bench_passthrough_cycles"
 max = 9
 
-# Outline fixed at RTL freeze: die 2719.68 x 1307.88 um (core 2699.52 x 1285.20 um at 53.00%)
+# Outline fixed at RTL freeze: die 2719.68 x 1307.88 um (core 2699.52 x 1285.20 um at 53.00%),
+# 3,557,015 um2. The bounds admit that outline alone: one placement site (0.48 um) narrower or
+# wider moves the area by about 628 um2.
 
 [[goal]]
 figure = "die_area_um2"
+min = 3556800
 max = 3557100
