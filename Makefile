@@ -13,6 +13,7 @@ include flow/Makefile.route.inc
 include flow/Makefile.handoff.inc
 include scripts/Makefile.inc
 include tests/link_tx_header/Makefile.inc
+include tb/Makefile.inc
 
 # Protocol models, outside CI
 model:

@@ -42,7 +42,13 @@ module tsu_tile_tb;
   wire         cfg_error;
   wire  [31:0] cfg_rdata;
 
+  // Sign-off's bench builds the tile at its default setting. BENCH_CHANENDS builds it at another, for the
+  // project's own runs.
+`ifdef BENCH_CHANENDS
+  tsu_tile #(.NUM_CHANENDS(`BENCH_CHANENDS)) dut (
+`else
   tsu_tile dut (
+`endif
     .core_clk   (core_clk),
     .link_clk   (link_clk),
     .port_clk   (port_clk),
