@@ -115,24 +115,32 @@ one domain alone has these effects.
      - Seen from the other domains
    * - ``core_rst_n``
      - Every thread is halted with PC 0 and vector 0. Event flags, timers, the time base, channel
-       ends (their FIFOs, destinations and open packets) and the node register are cleared. Local
-       memory and the register files keep their contents.
+       ends (their FIFOs, destinations and open packets), the node register, ``CORE_DROPS`` and
+       every ``PORT_EVENT`` are cleared. Local memory, the register files, the port registers and
+       the pins keep their values.
      - The link keeps passing packets through. Local packets that arrive while the core is in
        reset, or that were partly received when it went into reset, are dropped and counted in
        ``LINK_DROPS``. A local packet that was being sent east when the core went into reset is
-       finished with poisoned bytes. Register-port accesses to core addresses complete with
-       ``cfg_error``.
+       finished, and only its bytes sent after the crossing closes (a few link cycles after the
+       core reset ends) are poisoned. Register-port accesses to core addresses follow the rule for
+       a domain in reset (Register port, Protocol).
    * - ``link_rst_n``
      - The pass-through FIFO and every partly received or sent packet are discarded, link enable
        and the link counters are cleared, and ``lrx_stop`` is high. The route table keeps its
        contents. A packet being sent east ends early (``ltx_valid`` falls within it).
-     - Closed packets waiting to go east are lost and their transmit slots are freed. Packets
-       already queued for a channel end are kept and delivered. Register-port accesses to link
-       addresses complete with ``cfg_error``.
+     - Closed packets that the link side has already taken are lost, and their transmit slots are
+       freed. Packets closed during the reset, or not yet taken, wait and are sent once the link is
+       enabled again. Packets already queued for a channel end are kept and delivered.
+       Register-port accesses to link addresses follow the rule for a domain in reset (Register
+       port, Protocol).
    * - ``port_rst_n``
-     - Every port register and shift register is cleared, so ``pio_oe`` and ``pio_out`` are low.
+     - ``PORT_OUT``, ``PORT_DIR``, ``PORT_MATCH`` and the shift registers are cleared, so
+       ``pio_oe`` and ``pio_out`` are low. ``PORT_EVENT``, a core register, keeps its value.
      - A thread's write to a port in reset is not ready, and the thread waits until the port is out
-       of reset. Reads return the last values that crossed before the reset.
+       of reset. A write that meets the reset is either cleared with the port's registers or
+       applied after the release. ``PORT_OUT`` reads what the pins show. Reads of ``PORT_IN`` and
+       ``PORT_SHIFT_IN`` return the last samples that crossed before the reset, and ``PORT_OUT``,
+       ``PORT_DIR`` and ``PORT_MATCH`` read 0.
    * - ``cfg_rst_n``
      - ``cfg_ack`` and ``cfg_error`` are low, and the port is idle. An access that had already
        crossed into the core or link domain completes there, and its result is discarded.
@@ -183,15 +191,19 @@ low. ``cfg_rdata`` is 0 after a write or an error. While ``cfg_rst_n`` is low, `
 low and the request waits.
 
 An access completes with ``cfg_error`` set, and has no effect, when its address is not in the
-map below or when the domain that holds the address is in reset. A write whose memory access is
-already at the SRAM when that domain's reset asserts may or may not have taken effect; it also
-completes with ``cfg_error``, and the word should be written again after the reset.
+map below. An access to the core or link domain while that domain is in reset waits, and is served
+when the domain reopens (sent again if it had already started), so an access made during a short
+reset completes without error after the release. Once the domain has been closed for 16
+consecutive ``cfg_clk`` cycles, the access completes with ``cfg_error`` and has no effect. A write
+whose memory access is already at the SRAM when the domain's reset asserts may or may not have
+taken effect, and the word should be written again after the reset.
 
 Address map
 ~~~~~~~~~~~
 
 Addresses are word addresses. Every register is 32 bits wide; unused bits read 0 and are
-ignored on writes.
+ignored on writes. A write to a read-only register completes without ``cfg_error`` and changes
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +237,8 @@ ignored on writes.
      - ``THREAD_CONTROL``
      - core
      - rw
-     - Write 1 to start a halted thread, 2 to halt it; reads the state (0 halted, 1 running,
-       2 waiting for an event, 3 waiting to replay)
+     - Write 1 to start a halted thread, 2 to halt it; writes of 0 and 3 have no effect. Reads the
+       state (0 halted, 1 running, 2 waiting for an event, 3 waiting to replay)
    * - 0x2100
      - ``NODE``
      - core
@@ -286,8 +298,9 @@ Each thread runs the RV32I base instructions with these rules.
 Issue and throughput
 ~~~~~~~~~~~~~~~~~~~~
 
-A thread has at most one instruction in the pipeline, which is eight stages long, so a thread
-issues at most every eighth core cycle and eight ready threads retire one instruction per cycle.
+A thread has at most one instruction in the pipeline, which is eight stages long. A thread can
+issue again eight cycles after its last issue, so a thread that runs alone issues every eighth
+cycle, and eight ready threads retire one instruction per cycle.
 Ready threads are served round robin. The order among ready threads is otherwise free.
 
 An instruction fetch and a load or store to the same local-memory bank in one cycle conflict.
@@ -313,6 +326,9 @@ set before the ``wfi`` retired wakes the thread in the cycle after the ``wfi`` r
 that races its ``wfi`` is not lost. When several threads wake in one cycle, the lowest-numbered
 fetches first and each other one in a following cycle, ahead of the round-robin order.
 
+While a thread waits, its PC is the address after its ``wfi``, so a thread halted while waiting
+and started again goes on from there without waiting.
+
 Not-ready accesses
 ~~~~~~~~~~~~~~~~~~
 
@@ -327,7 +343,8 @@ I/O registers
 -------------
 
 Addresses are byte addresses from 0x8000_0000. A read of an unused address returns 0, a write is
-ignored, and both are ready.
+ignored, and both are ready. A read of a write-only register returns 0, and a write to a
+read-only one is ignored. Both are ready and have no other effect.
 
 Thread context
 ~~~~~~~~~~~~~~
@@ -500,9 +517,12 @@ A channel end holds at most two received packets that are not yet fully read int
 third that arrives while it holds two is dropped and counted in ``CORE_DROPS``. A packet from the
 link for channel end 24 or above is dropped at its header and counted in ``LINK_DROPS``; one for a
 channel end from ``NUM_CHANENDS`` to 23, which this node does not have, is dropped and counted in
-``CORE_DROPS`` like a packet over the cap. A packet that
-arrives with a poisoned payload byte is dropped and counted. One channel end that is never read
-does not slow the others.
+``CORE_DROPS`` like a packet over the cap. A local packet for a channel end that this node does
+not have is dropped and counted in ``CORE_DROPS`` bits 15:0. A received packet whose word count is
+0 delivers no word and is not counted. A poisoned byte anywhere after the header, padding
+included, drops the packet. A poisoned packet is counted in bits 31:16 only, even when it is also
+over the cap or for a missing channel end. One channel end that is never read does not slow the
+others.
 
 Two threads may use one channel end. Their accesses are served in the order they reach the
 pipeline's memory stage, one per cycle, and words written by two threads into one open packet
@@ -537,8 +557,10 @@ high and ``start`` on its first byte, and packets may follow each other with no 
 
 On receive, bytes before the first ``start`` are discarded. A packet ends after its length. A
 cycle without ``valid`` inside a packet, or a ``start`` before its end, ends the packet early: a
-packet that is being passed east is completed with poisoned bytes, and a local one is dropped. A
-byte with ``start`` then begins a new packet.
+packet that is being passed east is completed with poisoned bytes, and a local one is dropped
+without a count, except at a core reset (see the reset table). A byte with ``start`` then begins a
+new packet. A packet that ends before its fourth byte is dropped. It is counted only when one of
+its bytes is uncorrectable, as a header error.
 
 Check bits
 ~~~~~~~~~~
@@ -555,7 +577,8 @@ Each byte ``d[7:0]`` carries a SEC-DED code in ``check[4:0]``:
 
 These are the Hamming positions 1, 2, 4 and 8 over data placed at positions 3, 5, 6, 7, 9, 10, 11
 and 12, and an overall parity bit. The receiver corrects any single flipped bit among the 13 and
-counts it in ``LINK_ERRORS``. Any other nonzero syndrome marks the byte uncorrectable. An
+counts it in ``LINK_ERRORS``. Valid bytes outside a packet are discarded, and their corrected
+errors are not counted. Any other nonzero syndrome marks the byte uncorrectable. An
 uncorrectable byte is sent on east as poisoned: its check bits are the correct ones with bits 0
 and 1 inverted, which every receiver decodes as a double error, whatever the data byte. A packet
 whose header holds an uncorrectable byte is dropped before any of it is forwarded, and counted.
@@ -574,11 +597,16 @@ The route table holds one 16-bit entry per destination node, loaded over the reg
      - Action: 0 drop, 1 send east, 2 deliver to a local channel end, 3 drop
    * - 2
      - Replace the packet's priority with bits 15:8
+   * - 7:3
+     - Stored and read back, no effect
    * - 15:8
      - Replacement priority
 
 Until ``LINK_CONTROL`` bit 0 is set, ``lrx_stop`` is high, received bytes are discarded and
-nothing is sent east. A register-port write to the route table waits for a link cycle without a
+nothing is sent east. Closed local packets wait and are sent once the bit is set. Clearing the bit
+in mid-traffic ends a packet being received as a cycle without ``valid`` would, lets a packet under
+way on ``ltx`` finish, and holds the pass-through FIFO and the local packets until the bit is set
+again. A register-port write to the route table waits for a link cycle without a
 lookup, so a lookup sees the entry either wholly before or wholly after the write.
 
 Pass-through and priority
@@ -592,7 +620,8 @@ waiting to go east and the pass-through FIFO, which competes with the highest pr
 packet in it. Equal priorities go to pass-through first, and equal local priorities go
 oldest first. A local packet closed less than about ten link cycles before a boundary may wait
 for the next one, the time its descriptor takes to cross and its header word to be fetched. A packet once started is sent whole, and
-the tile starts no packet while ``ltx_stop`` is high.
+the tile starts no packet while ``ltx_stop`` is high. A packet may still start at the ``link_clk``
+edge that first samples ``ltx_stop`` high, and none starts after it.
 
 ``lrx_stop`` depends only on the pass-through FIFO's free space: it is high while fewer than
 64 + R + L = 77 bytes of its 144 are free, where R (6 link cycles) is the stop round trip outside
@@ -608,4 +637,5 @@ Throughput
 With all eight threads ready and code and data in different banks, the pipeline retires one
 instruction per core cycle. The link takes and sends one byte per link cycle in each direction
 with back-to-back packets, when half of the received bytes pass through and half are delivered
-to at least four channel ends that four threads read, while local packets are sent east.
+to at least four channel ends that four threads read, while local packets are sent east, with
+the local packets no higher in priority than the pass-through packets.

@@ -453,7 +453,7 @@ tree stage tapped each gate's clock pin from an earlier tree net, reached 3.22 n
 because a tree net that already drives eight loads takes no more.
 
 So each gate is split after global placement into clones with the same enable and test inputs,
-each driving one group of at most eight neighbouring registers whose locations span at most 120 um
+each driving one group of at most eight neighbouring registers whose locations span at most 200 um
 (half-perimeter), from the group's centre. A scan lock-up latch stays on the clone that clocks
 the register before it in its chain. A gate has one drive strength, and its delay follows its
 load: about 0.3 ns for a compact group of eight at the slow corner, 1.15 ns for eight spread over
@@ -464,9 +464,9 @@ at that length, and the tree at 200 um was 10 to 11 buffers deep. A skew trim en
 whose own stage takes over 0.45 ns gets a buffer after it, and each group of registers that starts
 more than 0.45 ns before the latest group gets a buffer ahead of its driver. The trials that led
 here are in runs/power_recovery.rst, sections Tree attempts and Tree through the gates. The tree
-stage checks the slow corner's insertion against 2.6 ns and the skew against 0.5 ns on its own
-estimate, a margin of 0.1 ns below each limit, and the clock report in the final checks judges the
-routed tree.
+stage prints its own estimate of the slow corner's insertion and skew beside 2.6 ns and 0.5 ns, a
+margin of 0.1 ns below each limit, but checks nothing. Only the clock report in the final checks
+judges the routed tree.
 
 The timer evaluates a gate's output from its enable alone. A gate whose enable is held constant low
 by the shift mode's case analysis (the register port's held request, whose enable needs
