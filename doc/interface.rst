@@ -247,8 +247,11 @@ ignored on writes.
      - ``LINK_DROPS``
      - link
      - r
-     - Local packets dropped at their header (no free receive slot, no descriptor space, or the
-       core side closed); saturates at 0xFFFF
+     - Local packets dropped. A packet is counted at its header when no receive slot or
+       descriptor space is free, when it is for channel end 24 or above, or when the crossing to
+       the core is closed. A packet accepted at its header is counted when that crossing closes
+       before the packet's descriptor has entered it, as it does for a packet partly received when
+       the core goes into reset. Each packet is counted once, and the count saturates at 0xFFFF.
    * - 0x3002
      - ``LINK_ERRORS``
      - link

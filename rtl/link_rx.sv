@@ -443,13 +443,30 @@ module link_rx
 
   // Counters
   logic        drop_event;
+  logic        desc_lost;
+  logic        drop_deferred;
   logic [15:0] drop_count;
 
-  // A local packet refused at its header, or cut off when the core side closes the crossing.
-  // The two never fall in one cycle: the packet before a header has ended by then, so no local
-  // packet is active in a header-check cycle.
+  // A local packet is counted once, when it is refused at its header, when the core side closes
+  // the crossing before its end, when it ends with the crossing not open, or when its descriptor
+  // finds the crossing not open. No local packet is active in a header-check cycle, because the
+  // packet before a header has ended by then. A lost descriptor can fall in the cycle of a refused
+  // header that follows it directly, and is then counted one cycle later.
+  assign desc_lost = desc_pending & ~crossing_open;
   assign drop_event = (header_check & local_refused)
-                    | (crossing_close & local_active & ~local_closed);
+                    | (crossing_close & local_active & ~local_closed)
+                    | (local_end & ~local_closed & ~crossing_open)
+                    | desc_lost
+                    | drop_deferred;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_deferred <= 1'b0;
+    end else begin
+      drop_deferred <= header_check & local_refused & desc_lost;
+    end
+  end
+
   logic [15:0] corrected_count;
   logic [15:0] header_error_count;
   logic        drop_clk;
