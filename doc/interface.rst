@@ -256,11 +256,12 @@ ignored on writes.
      - Bits 15:0 count corrected bytes, bits 31:16 packets dropped for an uncorrectable header
        byte; both saturate
 
-A thread's PC and vector may be written at any time. Starting a running or waiting thread has no
-effect. Halting a thread stops it before its next issue; an instruction already in the pipeline
-completes. A register-port access to local memory waits for a cycle in which the bank is free of
-a woken thread's fetch and of a load or store, and takes precedence over ordinary instruction
-fetches from that bank, so it is never starved by fetches.
+A thread's PC and vector may be written at any time. A PC write to a running thread takes effect
+at the thread's next fetch, after the instruction already in the pipeline completes. Starting a
+running or waiting thread has no effect. Halting a thread stops it before its next issue; an
+instruction already in the pipeline completes. A register-port access to local memory waits for a
+cycle in which the bank is free of a woken thread's fetch and of a load or store, and takes
+precedence over ordinary instruction fetches from that bank, so it is never starved by fetches.
 
 Threads
 -------

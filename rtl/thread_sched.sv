@@ -227,6 +227,7 @@ module thread_sched
     logic                     skip_set;
     logic                     skip_clear;
     logic                     cfg_pc_write;
+    logic                     pc_written_q;
     logic                     cfg_vector_write;
     logic                     cfg_start;
     logic                     cfg_halt;
@@ -260,6 +261,19 @@ module thread_sched
                             || skip_set
                             || skip_clear;
 
+    // A register-port PC write at or after the thread's last issue stops that instruction's retire from
+    // loading the PC. The flag is registered so that the port's address decode, already the slowest path
+    // into the PC, gains no gate.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pc_written_q <= 1'b0;
+      end else if (cfg_pc_write) begin
+        pc_written_q <= 1'b1;
+      end else if (issue[t]) begin
+        pc_written_q <= 1'b0;
+      end
+    end
+
     // A register-port write lands last, so it wins over the pipeline in the same cycle
     always_ff @(posedge context_clk[t]) begin
       if (!rst_n) begin
@@ -267,7 +281,7 @@ module thread_sched
         state_q <= STATE_HALTED;
         skip_q <= 1'b0;
       end else begin
-        if (retire_here && retire_pc_write) begin
+        if (retire_here && retire_pc_write && !pc_written_q) begin
           pc_q <= retire_pc;
         end
         if (wake_grant[t]) begin
