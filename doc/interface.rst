@@ -236,8 +236,9 @@ ignored on writes.
      - ``CORE_DROPS``
      - core
      - r
-     - Bits 15:0 count received packets dropped for a channel end that already held two;
-       bits 31:16 count packets dropped for a poisoned payload byte. Both saturate.
+     - Bits 15:0 count received packets dropped for a channel end that already held two or
+       at the limit on queued packets (see Channel ends); bits 31:16 count packets dropped for
+       a poisoned payload byte. Both saturate.
    * - 0x3000
      - ``LINK_CONTROL``
      - link
@@ -503,6 +504,14 @@ channel end from ``NUM_CHANENDS`` to 23, which this node does not have, is dropp
 ``CORE_DROPS`` like a packet over the cap. A packet that
 arrives with a poisoned payload byte is dropped and counted. One channel end that is never read
 does not slow the others.
+
+A queued packet holds a buffer slot until its last word is in the FIFO. Packets sent to this
+node by its own threads hold transmit slots and packets from the link hold receive slots, and
+each kind can hold at most 16 of its buffer's 32 slots. With 8 channel ends, two packets per
+channel end fill exactly 16 and the limit is not reached. With 9 to 24 channel ends, a packet
+that arrives while its kind holds 16 slots is dropped and counted in ``CORE_DROPS`` like a
+packet over the cap. Queued packets therefore leave at least 16 transmit slots for packets
+being written and packets waiting to go east.
 
 Two threads may use one channel end. Their accesses are served in the order they reach the
 pipeline's memory stage, one per cycle, and words written by two threads into one open packet

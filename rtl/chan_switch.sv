@@ -85,6 +85,11 @@ module chan_switch
   localparam int INDEX_BITS = NUM_CHANENDS > 1 ? $clog2(NUM_CHANENDS) : 1;
   localparam int INDEX_SPAN = 1 << INDEX_BITS;
 
+  // Queued packets may hold at most half of each buffer. Two per channel end would otherwise take
+  // every slot from 16 channel ends on, and the bound costs nothing up to 8.
+  localparam int QUEUED_SLOTS = 16;
+  localparam bit QUEUE_BOUNDED = 2 * NUM_CHANENDS > QUEUED_SLOTS;
+
   localparam logic [2:0] REG_DATA = 3'd0;
   localparam logic [2:0] REG_DEST = 3'd1;
   localparam logic [2:0] REG_END = 3'd2;
@@ -169,6 +174,7 @@ module chan_switch
   logic [7:0]  local_chanend;
   logic        local_known;
   logic        local_full;
+  logic        tx_queued_full;
   logic        local_enqueue;
   logic        local_drop;
   logic        remote_close;
@@ -182,6 +188,7 @@ module chan_switch
   logic        desc_aborted;
   logic        desc_known;
   logic        desc_full;
+  logic        rx_queued_full;
   logic        desc_over_cap;
   logic        desc_enqueue;
   logic        desc_free;
@@ -478,7 +485,7 @@ module chan_switch
     end
   end
 
-  assign local_enqueue = close_valid && close_local && local_known && !local_full;
+  assign local_enqueue = close_valid && close_local && local_known && !local_full && !tx_queued_full;
   assign local_drop = close_valid && close_local && !local_enqueue;
   assign remote_close = close_valid && !close_local;
 
@@ -501,7 +508,7 @@ module chan_switch
     end
   end
 
-  assign desc_over_cap = desc_chanend >= 5'(NUM_CHANENDS) || desc_full;
+  assign desc_over_cap = desc_chanend >= 5'(NUM_CHANENDS) || desc_full || rx_queued_full;
   assign desc_enqueue = desc_known && !desc_aborted && !desc_poison && !desc_over_cap
                         && desc_words != 4'd0;
   assign desc_free = desc_known && !desc_enqueue;
@@ -518,6 +525,29 @@ module chan_switch
     for (int c = 0; c < NUM_CHANENDS; c++) begin
       queue_push[c] = push_any && push_chanend == 5'(c);
     end
+  end
+
+  // Slots held by queued packets. The limit is checked on the registered count, so a release
+  // in the same cycle as a push is seen one cycle late and can only drop that packet early.
+  if (QUEUE_BOUNDED) begin : g_queued_slots
+    logic [4:0] tx_queued;
+    logic [4:0] rx_queued;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tx_queued <= '0;
+        rx_queued <= '0;
+      end else begin
+        tx_queued <= tx_queued + 5'(local_enqueue) - 5'(release_valid && release_local);
+        rx_queued <= rx_queued + 5'(desc_enqueue) - 5'(release_valid && !release_local);
+      end
+    end
+
+    assign tx_queued_full = tx_queued >= 5'(QUEUED_SLOTS);
+    assign rx_queued_full = rx_queued >= 5'(QUEUED_SLOTS);
+  end else begin : g_queued_slots_unbounded
+    assign tx_queued_full = 1'b0;
+    assign rx_queued_full = 1'b0;
   end
 
   // Drop counters, saturating

@@ -91,12 +91,13 @@ module tsu_tile_tb;
   `include "tests_link.svh"
   `include "tests_reset.svh"
   `include "tests_workload.svh"
+  `include "tests_local_slots.svh"
 
   // Run selection. Each run is its own process, which keeps every compiled
   // coroutine to a moderate size.
 
-  string test_names[12] = '{"workload", "isa", "events", "chanends", "link_route", "link_errors", "link_priority",
-                            "reset_core", "reset_link", "reset_port", "reset_cfg", "ports_cfg"};
+  string test_names[13] = '{"workload", "isa", "events", "chanends", "link_route", "link_errors", "link_priority",
+                            "reset_core", "reset_link", "reset_port", "reset_cfg", "ports_cfg", "local_slots"};
   int test_index;
 
   initial begin wait (test_index == 2);  void'($urandom(seed)); test_workload();      finish_run(); end
@@ -111,6 +112,7 @@ module tsu_tile_tb;
   initial begin wait (test_index == 11); void'($urandom(seed)); test_reset_port();    finish_run(); end
   initial begin wait (test_index == 12); void'($urandom(seed)); test_reset_cfg();     finish_run(); end
   initial begin wait (test_index == 13); void'($urandom(seed)); test_ports_cfg();     finish_run(); end
+  initial begin wait (test_index == 14); void'($urandom(seed)); test_local_slots();   finish_run(); end
 
   initial begin
     string name;
