@@ -22,6 +22,7 @@ step() {
 }
 
 step bench make coverage
+step runs make bench-extra
 step header make header-test
 step proofs make mutant-proofs
 step place make place

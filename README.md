@@ -159,6 +159,7 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make signoff` | every stage to the GDS, then `signoff run` on all checks with `--record`, the project's own checks on the final views, and the hand-off views |
 | `make handoff` | GDS, netlist, abstract LEF, pin order, SPEF, Liberty per corner and SDC per mode in `build/handoff/` (doc/integration.rst) |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
+| `make bench-extra` | the testbench's runs beyond sign-off's twelve (`pc_write`, `reset_local`, `local_slots`), with the tile built by Verilator at 8 channel ends and `local_slots` also at 16 and 24 |
 | `make mutants` | the testbench and its mutant check |
 | `make coverage` | the testbench with its coverage and mutant checks, as CI runs it |
 | `make early` | `signoff run --early` on the placed database |
@@ -171,7 +172,7 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make model` | the Murphi models of the crossings and the east output (outside CI) |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
-The test command is `make ci`. It runs the testbench with coverage and mutants, the header test, the mutant proofs, the flow through
+The test command is `make ci`. It runs the testbench with coverage and mutants, the extra bench runs, the header test, the mutant proofs, the flow through
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan
 check, and the gate enable check with its bad inputs, and ends with a line `ci: N passed, N failed`.
