@@ -44,7 +44,8 @@ Units
    * - ``chan_switch``
      - core
      - Core side of both packet buffers: received-slot queues per channel end, unpacking into
-       the token FIFOs, transmit slot pool, local delivery, node register
+       the token FIFOs, transmit slot pool, local delivery, node register. Above 8 channel ends,
+       queued packets may hold at most 16 slots of each buffer.
    * - ``link_rx``
      - link
      - West input register, SEC-DED decode, framing, route lookup, priority replacement, local
