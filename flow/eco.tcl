@@ -101,28 +101,22 @@ proc electrical_violations {} {
   return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 }
 repair_design
-if {$final_round} {
-  set electrical_repaired [electrical_violations]
-}
+set electrical_repaired [electrical_violations]
 # The earlier rounds repair setup to zero slack on estimates for the nets they change, and the extraction
 # then read up to 0.03 ns less (the third round of the closing run of a05750a: +0.008 ns, then -0.022 ns
 # extracted), so the last round repairs to a margin
 set setup_margin [expr {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] ? $::env(FLOW_ECO_SETUP_MARGIN) : 0.0}]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $place_max_utilization -verbose
 # Setup repair can leave a net over the limits: in the closing run of 708752c the second round's rebuffering
-# left a fanout of 9 and a 3.7 ns slew, so the limits are repaired again ahead of hold.
-# In the last round this runs only where setup repair added a violation: on the closing run of a05750a, a
-# fourth round's second electrical repair stopped with RSZ-0074 (the global route of one net reached 1 of
-# its 2 pins) after setup repair had resized one cell.
-if {!$final_round} {
+# left a fanout of 9 and a 3.7 ns slew, so the limits are repaired again ahead of hold, but only where setup
+# repair added a violation. A second repair with nothing new to mend has stopped with RSZ-0074 (the global
+# route of one net reached 1 of its 2 pins) after the first repair or setup repair had resized a cell: in a
+# fourth round of a05750a, and in the second round of the build of ab04ab9.
+set electrical_after_setup [electrical_violations]
+puts "electrical violations after the first repair $electrical_repaired,\
+  after setup repair $electrical_after_setup"
+if {$electrical_after_setup > $electrical_repaired} {
   repair_design
-} else {
-  set electrical_after_setup [electrical_violations]
-  puts "electrical violations after the first repair $electrical_repaired,\
-    after setup repair $electrical_after_setup"
-  if {$electrical_after_setup > $electrical_repaired} {
-    repair_design
-  }
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization -verbose
 global_connect
