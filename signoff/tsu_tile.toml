@@ -58,9 +58,8 @@ reason = "request, acknowledge and ready levels of the packet-buffer crossings, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_*_fifo.write_gray", "u_*_fifo.read_gray", "u_rx_desc_fifo.write_binary[2]", "u_tx_desc_fifo.read_binary[2]",
-        "u_tx_return_fifo.read_binary[2]", "u_tx_return_fifo.write_binary[2]"]
-reason = "Gray pointers of the descriptor and slot FIFOs. A pointer's top Gray bit equals the binary count's, and synthesis keeps one register for both: the netlist of release 1.1 named it by the Gray pointer, and that of the gated RTL (clean build of a6db8a6) by the binary count's top bit, which is listed by name so that no other binary bit is let through"
+from = ["u_*_fifo.write_gray", "u_*_fifo.read_gray", "u_*_fifo.write_binary[2]", "u_*_fifo.read_binary[2]"]
+reason = "Gray pointers of the descriptor and slot FIFOs. A pointer is three bits wide, and its top Gray bit equals the binary count's, so synthesis keeps one register for both and names it by either (the top Gray bit of u_rx_desc_fifo's write pointer was named by the binary count in the clean build of a6db8a6, and by the Gray pointer in that of ab04ab9). Only bit 2 of a binary count is let through"
 
 [[crossing]]
 scheme = "synchroniser"
