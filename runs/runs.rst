@@ -351,6 +351,20 @@ named in the first column.
      - 0
      - 994,150
      - 50.89% at the floorplan
+   * - :doc:`release_1_3`
+     - ab04ab9, ECO rounds from a3f7a70
+     - routed; the build's sign-off run failed on one crossing entry (mended in f1fe521), and the
+       release run with f1fe521's configuration gave SIGNOFF PASS
+     - 0.58 / 0
+     - 1.04 / 0
+     - 8.51 / 0
+     - 18.11 / 0
+     - 16.722
+     - 0.043
+     - 0
+     - 0
+     - 986,954
+     - 50.90% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
@@ -363,7 +377,8 @@ as ``flow/finish.tcl`` saves it, and ``link_tx_placed.png`` shows the placed ``l
 signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layout of run place_86ca249, and ``placed_6d154a4.png`` that of the
 clean build of 6d154a4 (:doc:`power_recovery`). ``routed_a6db8a6.png`` is the final layout of the
 clean build of a6db8a6 (:doc:`rebuild_a6db8a6`), ``routed_e7d483c.png`` that of the clean build
-of e7d483c (:doc:`power_recovery`), and ``routed_16a43af.png`` that of the clean build of 16a43af,
-the release 1.2 build (:doc:`release_1_2`).
+of e7d483c (:doc:`power_recovery`), ``routed_16a43af.png`` that of the clean build of 16a43af,
+the release 1.2 build (:doc:`release_1_2`), and ``routed_a3f7a70.png`` that of the release 1.3
+build (:doc:`release_1_3`).
 
 .. image:: routed.png

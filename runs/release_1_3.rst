@@ -1,0 +1,234 @@
+Release 1.3
+===========
+
+Release 1.3 is the tile with three RTL mends and the outline of the RTL freeze (core 2699.52 x
+1285.20 um, die 2719.68 x 1307.88 um, one placement site wider than release 1.2's). Its build ran
+in a fresh clone with an empty build folder, but not in one piece. ``make signoff`` of ab04ab9
+built synthesis to detailed routing and the first ECO round, and stopped in the second ECO round
+with RSZ-0074. Commit a3f7a70 changed ``flow/eco.tcl`` alone, so that an ECO round repairs the
+electrical limits a second time only where setup repair added a violation. The clone was brought
+to a3f7a70 and ``make signoff`` was started again. make took every stage up to detailed routing as
+it stood, since no input of those stages had changed, and built the four ECO rounds, the final
+database, the sign-off run, the project's final checks and the hand-off views. An uninterrupted
+``make signoff`` of one commit from a clean clone was not run for this release.
+
+The sign-off run of that ``make signoff`` gave **SIGNOFF FAIL** on one item of ``crossings``: the
+top Gray bit of ``u_rx_desc_fifo``'s write pointer, which synthesis keeps as one register with the
+binary count's top bit, was named by the Gray pointer in this netlist, and the entry of
+``signoff/tsu_tile.toml`` that listed it as ``u_rx_desc_fifo.write_binary[2]`` matched nothing.
+The other 28 checks passed. Commit f1fe521 lets the pointers' top bit through under either name,
+and ``signoff run --only lock,crossings`` on the same build then passed (12 of 12). The release run
+below was made with that configuration on the same build.
+
+Build
+-----
+
+The build ran from 04:24 to 06:53 (ab04ab9) and from 07:04 to 09:29
+(a3f7a70), with CI's dry run and other runs beside it. Its stages and rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Placement
+     - setup +0.01 ns on the placement estimate
+   * - Clock trees
+     - estimates core_clk 2.224 ns (skew 0.415), link_clk 2.265 ns (0.451), port_clk 1.888 ns
+       (0.328), against 2.6 and 0.5
+   * - Global route
+     - overflow 0 after electrical (335 nets rerouted) and timing repair (462 nets); setup
+       +0.15 ns, hold +0.05 ns on the route's estimate
+   * - Detailed route
+     - 0 router violations; 16 antenna nets after the first pass, 0 after the antenna round;
+       extracted setup +0.58 ns, hold -0.01 ns
+   * - ECO round 1
+     - 140 electrical violations, 3 after the first repair and after setup repair, so the second
+       electrical repair was skipped; 54 cells new or resized, 115 nets, overflow 0, hold +0.04 ns
+   * - ECO round 2
+     - 8 electrical violations, 3 after repair; 1 cell resized, no net changed, routed again
+       (this round stopped with RSZ-0074 in its second electrical repair at ab04ab9)
+   * - ECO round 3
+     - the targeted edits: three sg13g2_buf_4 in front of SRAM inputs over their slew limit
+       (``u_regfile_0`` A_DIN[12] and A_DIN[15], ``u_tx_buffer`` A_ADDR[2]); 0 electrical
+       violations after repair
+   * - ECO round 4
+     - no violation, so the routed database was kept and the router was not started, the first
+       build to take that path
+
+The project's final checks all passed: the four-state reset check on the RTL and the final
+netlist, the scan shift simulation through all eight chains, the hold share (493 cells, 8,030.5 um2,
+0.81%), the clock report at both corners, the floorplan check, and every bad input. The hand-off
+views were written by the same ``make signoff`` and read back: timed again from the hand-off
+netlist, SPEF and SDC, every mode and corner gave sign-off's worst setup and hold slack (func slow
++0.578 / +0.146, func fast +3.821 / +0.043, shift slow +16.722 / +0.196, shift fast +17.938 /
++0.046 ns), and every bad view failed its check. ``make signoff`` exited with status 2, because
+its sign-off run had failed.
+
+Release run
+-----------
+
+``signoff run signoff/tsu_tile.toml --release -j 8`` ran on that build with the configuration of
+f1fe521 and the figures that the build's own run had recorded (``runs/signoff.csv``).
+
+It ran from 09:24 to 09:58 and gave **SIGNOFF PASS**. The command printed (notes left out)::
+
+  signoff 1.6d: tsu_tile (block, ihp-sg13g2); logs in build/signoff/release
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 6 s
+  PASS  size         2 of 2 items passed, 22 s
+  PASS  structure    7 of 7 items passed, 71 s
+  PASS  placement    3 of 3 items passed, 148 s
+  PASS  antenna      1 of 1 items passed, 220 s
+  PASS  crossings    12 of 12 items passed, 231 s
+  PASS  grid         7 of 7 items passed, 273 s
+  PASS  bench        19 of 19 items passed, 632 s
+  PASS  equiv        6 of 6 items passed, 632 s
+  PASS  parasitics   3 of 3 items passed, 636 s
+  PASS  electrical   19 of 19 items passed, 636 s
+  PASS  corners      12 of 12 items passed, 760 s
+  PASS  slack        42 of 42 items passed, 761 s
+  PASS  coverage     4 of 4 items passed, 1013 s
+  PASS  routing      6 of 6 items passed, 1015 s
+  PASS  power        6 of 6 items passed, 1093 s
+  PASS  constrained  19 of 19 items passed, 1096 s
+  PASS  clocks       16 of 16 items passed, 1096 s
+  PASS  exceptions   3 of 3 items passed, 1096 s
+  PASS  sdc          26 of 26 items passed, 1096 s
+  PASS  drc          3 of 3 items passed, 1627 s
+  PASS  macros       19 of 19 items passed, 1644 s
+  PASS  gatesim      24 of 24 items passed, 1726 s
+  PASS  ir           2 of 2 items passed, 1807 s
+  PASS  rtl          6 of 6 items passed, 1937 s
+  PASS  mutants      2 of 2 items passed, 1988 s
+  PASS  lvs          13 of 13 items passed, 2056 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS tsu_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``drc`` left out the kit's extra rules, as it does for a release of over 10,000 cells; the build's
+own sign-off run ran them (``drc`` 3 of 3). Density was not checked, since the block draws no fill.
+``equiv`` compared the netlists only with ``scan_en`` low.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (16a43af)
+     - Release 1.3 (this build)
+   * - Instructions per 1000 core cycles, link bytes received and sent per 1000 link cycles
+     - 1000, 1000, 1000
+     - 1000, 1000, 1000
+   * - Pass-through latency (link cycles)
+     - 7
+     - 7
+   * - Worst setup, slow corner (ns)
+     - +0.114 (``u_cfg_port.core_addr[0]`` to a thread's ``pc_q[2]``)
+     - +0.578 (``u_chan_switch.allocated_slot[3]`` to ``u_chan_switch.io_rdata[12]``)
+   * - Worst setup in shift, slow corner (ns)
+     - +16.271
+     - +16.722
+   * - Worst hold (ns)
+     - +0.037 (func, fast corner); shift +0.042
+     - +0.043 (func, fast corner, ``u_cfg_port.link_addr[7]`` to the route table's A_ADDR[7]);
+       shift +0.046
+   * - Clock skew, slow corner (core / link / port / cfg, ns)
+     - 0.381 / 0.389 / 0.302 / 0.161
+     - 0.402 / 0.425 / 0.325 / 0.343
+   * - Insertion, slow corner (core / link / port, ns)
+     - 2.116 / 2.100 / 1.638
+     - 2.161 / 2.124 / 1.745
+   * - Worst clock-pin slew, typical corner (ps)
+     - 107.6
+     - 111.7
+   * - Static IR drop
+     - 0.10%
+     - 0.15% (1.78 mV)
+   * - Hold cells
+     - 0.91%
+     - 0.81%
+   * - ``power_mw`` (typical corner, the workload run)
+     - 51.61
+     - 49.62
+   * - ``cell_area_um2``
+     - 994,150
+     - 986,954
+   * - Logic cells at synthesis, buffers and ties aside (``size``)
+     - 33,624
+     - 33,719
+   * - Die area (um2)
+     - 3,556,387 (2719.20 x 1307.88 um)
+     - 3,557,015 (2719.68 x 1307.88 um)
+
+The logic cell count is 23% under the corrected plan of about 44,000 cells, for the reason given in
+the release 1.2 record. It is reported as it came out.
+
+Mends and their runs
+--------------------
+
+Each mend has a run of ``make bench-extra`` that fails on the RTL of release 1.2 and passes on the
+release 1.3 RTL. The failing runs used the release 1.3 testbench with ``rtl/`` taken from d92f83b,
+in a clone of e1c2bf9, whose testbench and RTL equal those of ab04ab9; the passing runs are those
+of the same testbench and RTL on e1c2bf9, and CI's dry run of a3f7a70. The locked testbench passes
+unchanged on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mend
+     - Run
+     - RTL of release 1.2
+     - RTL of release 1.3
+   * - A ``THREAD_PC`` write to a running thread loads the PC at its next fetch (``thread_sched``:
+       a write at or after the thread's last issue stops that instruction's retire from loading
+       the PC)
+     - ``pc_write`` at 8 channel ends: 32 writes spread over the thread's issue period, 8 writes
+       to a halted thread
+     - FAIL, 54 checks, first ``thread 5 state after a THREAD_PC write 0 cfg cycles into the
+       loop: got 1, expected 0``
+     - pass
+   * - Queued packets hold at most 16 slots of each packet buffer above 8 channel ends
+       (``chan_switch``); a packet over the bound is dropped and counted in ``CORE_DROPS``
+     - ``local_slots`` at 8, 16 and 24 channel ends
+     - pass at 8; FAIL at 16 (11 checks: ``threads 00000001 still not halted after 300 us``,
+       ``server reply never left east``) and at 24 (14 checks, the same hang)
+     - pass at 8, 16 and 24
+   * - A local packet cut off by a core reset is counted in ``LINK_DROPS`` when it ends, or its
+       descriptor is written, with the crossing not open (``link_rx``)
+     - ``reset_local`` at 8 channel ends: cuts from 8 to 63 bytes, resets of 100 link cycles and
+       of 100 ns, and whole packets in between
+     - FAIL, 41 checks, first ``core reset of 100 link cycles after 8 bytes, phase 0: LINK_DROPS
+       increase: got 0, expected 1``
+     - pass
+
+The halted-thread part of ``pc_write`` passes on both RTLs: a register-port write reaches a halted
+thread at least 33 core cycles after its last issue, so its last instruction has always retired,
+and no run shows the in-flight case of a halted thread failing. The ``local_slots`` run at 8
+channel ends passes on both, since two packets for each of 8 channel ends fill only 16 slots.
+
+At 8 channel ends the bound of ``chan_switch`` is switched off by its parameter, so the laid-out
+tile's channel-end logic is that of release 1.2. The bound is shared by all channel ends of a
+buffer: at 16 or 24 channel ends, eight channel ends that are never read fill it, and packets for
+the others are then dropped and counted until one is read. No thread hangs. A descriptor that has
+already entered the crossing when the core resets is cleared with the channel ends and not
+counted, like a packet waiting in a channel end's FIFO.
+
+Not checked or open
+-------------------
+
+* The build was not one uninterrupted ``make signoff`` of one commit from a clean clone. It was
+  resumed after the ECO fix of a3f7a70, and its own sign-off run failed on the crossing entry that
+  f1fe521 mends. A clean build of the closing commit is still to be run.
+* Mutants 18, 20 and 101 survive the sign-off command's mutant check, as in release 1.2
+  (``mutants`` passed its bars, 93% over all modules and 95% in control logic).
+* The kit's density rules were not run, since the block draws no fill.
+* The I/O read register stage of design review PR-3 is not built.
+* The ECO path for an incremental route without the router's rerouting line was not taken in this
+  build either.

@@ -8,17 +8,22 @@ and five SEC-DED check bits per cycle in each direction, cut-through pass-throug
 Four 8-bit ports run on an external strobe clock, and a request/acknowledge register port loads
 the route table, vectors and memory. The tile is laid out flat with nine SRAMs.
 
-![Routed tile of release 1.2](runs/routed_16a43af.png)
+![Routed tile of release 1.3](runs/routed_a3f7a70.png)
 
-Release 1.2 is **signed off**. `make signoff` in a fresh clone of commit 16a43af, with an empty
-build folder and neither advanced nor restarted, built every stage to the GDS with four ECO rounds
-on the routed database, and its sign-off run gave **SIGNOFF PASS** (29 checks passed), with
-`signoff/pending` empty. `signoff run signoff/tsu_tile.toml --release` on the same build also gave
-SIGNOFF PASS: 30 checks passed, and frozen, rebuilt, levels and faults had nothing to judge
-(runs/release_1_2.rst). The tile draws **51.61 mW** on the workload at the typical corner and has
-**994,150 um2** of standard cells, against the release 1.2 targets of 72 mW and 1,000,000 um2 and
-against release 1.1's 80.33 mW and 1,094,858 um2 in its clean build. `signoff` is the project's
-sign-off tool, and only SIGNOFF PASS from it is a sign-off.
+Release 1.3 mends three RTL bugs (a `THREAD_PC` write to a running thread that was usually lost,
+queued local packets that held every transmit slot from 16 channel ends on, and a local packet
+cut off by a long core reset that `LINK_DROPS` did not count) and builds the tile to the outline
+fixed at RTL freeze, one placement site wider than release 1.2. It is **not yet signed off as a
+release**: its build was resumed after an ECO fix (a3f7a70) instead of running in one piece, and
+that build's own sign-off run failed on one crossing entry of the sign-off configuration, which
+f1fe521 mends. With that configuration, `signoff run --release` on the same build gave **SIGNOFF
+PASS** (30 checks passed; frozen, rebuilt, levels and faults had nothing to judge). The tile draws **49.62 mW** on the workload and has
+**986,954 um2** of standard cells (runs/release_1_3.rst). `signoff` is the project's sign-off tool,
+and only SIGNOFF PASS from it is a sign-off.
+
+Release 1.2 (the clean build of 16a43af, runs/release_1_2.rst) is the last release signed off by an
+uninterrupted `make signoff` from a clean clone, with SIGNOFF PASS from that run and from
+`signoff run --release`.
 
 Release 1.2 keeps release 1.1's function, pins, outline and timing targets. Most registers load
 through integrated clock gates instead of recirculating muxes, each SRAM is enabled and clocked
@@ -34,27 +39,26 @@ either: a clean rebuild stopped in the third ECO round (runs/rebuild_4e88351.rst
 
 ## Targets and measured results
 
-Release 1.2's figures come from the clean build of 16a43af: the sign-off report of its `make
-signoff`, the release run on its build, and `make final-checks` on its final views
-(runs/release_1_2.rst). Release 1.1's come from build 1 of ce7ccc1 (runs/release_1_1.rst,
-runs/rebuild_739ba40.rst).
+Release 1.3's figures come from its build (runs/release_1_3.rst): the sign-off report of its `make
+signoff`, whose only failed item was the crossing entry that f1fe521 mends, and `make final-checks`
+on its final views. Release 1.2's come from the clean build of 16a43af (runs/release_1_2.rst).
 
-| Target | Bound | Release 1.1 (ce7ccc1) | Release 1.2 (16a43af) | Source |
+| Target | Bound | Release 1.2 (16a43af) | Release 1.3 build (ab04ab9, ECO from a3f7a70) | Source |
 | --- | --- | --- | --- | --- |
 | Instructions per 1000 core cycles, eight threads ready | at least 1000 | 1000 | 1000 | sign-off `goals` |
 | Link receive, bytes per 1000 link cycles | at least 1000 | 1000 | 1000 | the same |
 | Link transmit, bytes per 1000 link cycles | at least 1000 | 1000 | 1000 | the same |
 | Pass-through latency, link cycles | at most 9 | 7 | 7 | the same |
-| Setup, slow corner, func and shift | met | func +0.145 ns (`u_chan_switch.io_rdata[7]`), shift +15.793 ns | func +0.114 ns (`u_cfg_port.core_addr[0]` to a thread's `pc_q[2]`), shift +16.271 ns | sign-off `slack` |
-| Hold, every corner, both modes | met | +0.028 ns (shift, fast corner, a scan path) | +0.037 ns (func, fast corner), shift +0.042 ns | the same |
-| Hold buffers and delay cells | under 8% of cell area | 1.01% (678 cells, 11,039 um2) | 0.91% (556 cells, 9,043 um2) | `make hold-report` in `make final-checks` |
-| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | slow: core_clk 0.436, link_clk 0.418, port_clk 0.137, cfg_clk 0.011 ns; fast: at most 0.241 ns | slow: core_clk 0.381, link_clk 0.389, port_clk 0.302, cfg_clk 0.161 ns; fast: at most 0.221 ns | `make clock-report` in `make final-checks` |
-| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | slow: core_clk 2.622, link_clk 2.642, port_clk 1.509 ns | slow: core_clk 2.116, link_clk 2.100, port_clk 1.638 ns | the same |
-| Static IR drop per rail | under 3% | VDD 0.12% (1.40 mV), VSS 0.15% (1.79 mV) | VDD 0.10%, VSS 0.10% (1.2 mV each) | sign-off `ir`, fed over the TopMetal1 pins |
-| Power (typical corner, the workload run) | release 1.2: at most 72 mW | 80.52 mW (80.33 mW in the clean build of c37cea3) | **51.61 mW** | sign-off `power`; runs/power_area_baseline.rst, runs/power_recovery.rst |
-| Standard-cell area (`cell_area_um2`) | release 1.2: at most 1,000,000 um2 | 1,094,384 um2 (1,094,858 um2 in the clean build of c37cea3) | **994,150 um2** | the same |
-| Die area | at most 3,557,100 um2 | 3,556,387 um2 (outline 2719.20 x 1307.88 um) | 3,556,387 um2, the same outline | sign-off `goals` |
-| Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 44,058 logic cells (buffers and ties aside), within 0.2% of the corrected plan | 33,624 logic cells, 24% under the corrected plan and 8% over the first one, since the clock gates replaced the recirculating muxes | sign-off `size`; runs/cell_count.rst |
+| Setup, slow corner, func and shift | met | func +0.114 ns (`u_cfg_port.core_addr[0]` to a thread's `pc_q[2]`), shift +16.271 ns | func +0.578 ns (`u_chan_switch.allocated_slot[3]` to `io_rdata[12]`), shift +16.722 ns | sign-off `slack` |
+| Hold, every corner, both modes | met | +0.037 ns (func, fast corner), shift +0.042 ns | +0.043 ns (func, fast corner), shift +0.046 ns | the same |
+| Hold buffers and delay cells | under 8% of cell area | 0.91% (556 cells, 9,043 um2) | 0.81% (493 cells, 8,031 um2) | `make hold-report` in `make final-checks` |
+| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | slow: core_clk 0.381, link_clk 0.389, port_clk 0.302, cfg_clk 0.161 ns; fast: at most 0.221 ns | slow: core_clk 0.402, link_clk 0.425, port_clk 0.325, cfg_clk 0.343 ns; fast: at most 0.244 ns | `make clock-report` in `make final-checks` |
+| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | slow: core_clk 2.116, link_clk 2.100, port_clk 1.638 ns | slow: core_clk 2.161, link_clk 2.124, port_clk 1.745 ns | the same |
+| Static IR drop per rail | under 3% | 0.10% (1.2 mV) | 0.15% (1.78 mV) | sign-off `ir`, fed over the TopMetal1 pins |
+| Power (typical corner, the workload run) | at most 72 mW | 51.61 mW | **49.62 mW** | sign-off `power` |
+| Standard-cell area (`cell_area_um2`) | at most 1,000,000 um2 | 994,150 um2 | **986,954 um2** | the same |
+| Die area | at least 3,556,800 and at most 3,557,100 um2 (the outline of the RTL freeze) | 3,556,387 um2 (2719.20 x 1307.88 um, under the lower bound added since) | 3,557,015 um2 (2719.68 x 1307.88 um) | sign-off `goals` |
+| Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 33,624 logic cells | 33,719 logic cells, 23% under the corrected plan, since the clock gates replaced the recirculating muxes | sign-off `size`; runs/cell_count.rst |
 
 ## What is closed and what is open
 
@@ -64,7 +68,12 @@ Closed:
   review table, each finding with its covering run and result, apart from the open rows below.
 - The Murphi models of the packet-buffer crossings and the east output (`make model`: three models
   and four bad-rule variants, each caught). Their five counterexamples are bench cases.
-- The RTL at `NUM_CHANENDS` = 8 (runs/rtl_freeze.rst), with release 1.2's gating. The locked
+- The RTL at `NUM_CHANENDS` = 8 (runs/rtl_freeze.rst), with release 1.2's gating and release
+  1.3's three mends: a `THREAD_PC` write to a running thread takes effect at its next fetch, queued
+  packets hold at most 16 slots of each packet buffer above 8 channel ends, and a local packet cut
+  off by a core reset is counted in `LINK_DROPS` however long the reset lasts. Each mend has a run
+  of `make bench-extra` that fails on the RTL of release 1.2 and passes now (`pc_write`,
+  `local_slots` at 16 and 24 channel ends, `reset_local`; runs/release_1_3.rst). The locked
   testbench passes unchanged on the RTL, the synthesized netlist and the final netlist. Coverage
   is 100% of lines and branches with one unreachable case default excluded. Mutants: 28 of 30 over
   all modules and 19 of 20 in control logic (runs/mutants.rst).
@@ -81,11 +90,21 @@ Closed:
   SPEF and SDC, every mode and corner gives sign-off's worst setup and hold slack.
 - The own checks on the routed tile: the four-state reset check, the scan shift simulation through
   all eight chains, the hold-cell share, the clock report at both corners, the outline and
-  utilization at the floorplan (release 1.1's outline, at most 53%), the congested-route stop, the
+  utilization at the floorplan (the outline of the RTL freeze, at most 53%), the congested-route stop, the
   ECO legalization and antenna checks, and the tree stage's gate clone check. Each script fails on
-  its bad input in `tests/cases` (all passed in the build of 16a43af).
+  its bad input in `tests/cases` (all passed in the build of 16a43af and in the release 1.3 build).
 
 Open, or not checked:
+
+- The 16-slot bound on queued packets is shared by all channel ends of a buffer. At 16 or 24
+  channel ends, eight channel ends that are never read fill it, and packets for the others are then
+  dropped and counted in `CORE_DROPS` until one is read; no thread hangs. Only the tile at 8 channel
+  ends, where the bound is never reached, is laid out.
+- The `pc_write` run's writes to a halted thread pass on the RTL of release 1.2 as well: a
+  register-port write reaches a halted thread at least 33 core cycles after its last issue, so no
+  run shows the in-flight case of a halted thread failing before the mend.
+- A descriptor that has already entered the crossing when the core resets is cleared with the
+  channel ends and not counted in `LINK_DROPS`, like a packet already in a channel end's FIFO.
 
 - The I/O read register stage (design review PR-3) is not built. The I/O read is no longer the
   worst path: on the project's own STA with sign-off's slow-corner SPEF of 16a43af it has +0.401 ns
@@ -107,14 +126,13 @@ Open, or not checked:
   four-state reset check's RTL stage the enables of link_tx's header and table gates are unknown.
   That stage passes on its outputs; the netlist stage simulates the synthesized cells instead.
 - The ECO path for an incremental route without the router's rerouting line (750a037) was not
-  taken in the release build; it was run only on one ECO round of e7d483c's database.
-- An ECO round with nothing to mend (setup and hold slack at least 0 and no electrical violation
-  on the extraction) keeps the routed database and does not start the router, but no build has
-  taken that path: every round of the release build began with electrical violations (136, 19, 7
-  and 6), and the final database still shows 5 on the flow's own constraints. A round that ran
-  repairs always routes, even when they changed no cell or net, because the resizer's trial edits
-  can leave a routed net open while the round counts no change (the build of e7d483c, mended in
-  750a037).
+  taken in the release 1.2 or 1.3 builds; it was run only on one ECO round of e7d483c's database.
+- A clean, uninterrupted `make signoff` of release 1.3's closing commit has not been run. The
+  release 1.3 build was resumed after the ECO fix of a3f7a70, and its own sign-off run failed on the
+  crossing entry that f1fe521 mends (runs/release_1_3.rst).
+- An ECO round with nothing to mend keeps the routed database and does not start the router. The
+  fourth round of the release 1.3 build took that path; the earlier rounds began with electrical
+  violations (140, 8 and 0 after the targeted edits) and routed.
 - No clean build of release 1.1 with the hold margin of 6d154a4 was run; release 1.2 supersedes it.
 - DRC density rules are not switched on in `signoff/tsu_tile.toml`, because the block draws no
   metal or active fill; fill is the chip's (doc/integration.rst). The release run's DRC left out
@@ -122,6 +140,13 @@ Open, or not checked:
   clean build's own sign-off ran them.
 
 ## Releases
+
+Release 1.3 is open. Its RTL (three mends), its outline (that of the RTL freeze) and the
+documents are in place, and its build is recorded in runs/release_1_3.rst, with the failing and
+passing runs of each mend. `signoff run --release` on its build, with f1fe521's configuration,
+gave SIGNOFF PASS. What it still needs is an uninterrupted `make signoff` of its closing commit
+from a clean clone, with SIGNOFF PASS, and `signoff run --release` on that build.
+doc/integration.rst still gives release 1.2's outline, pins and figures.
 
 Release 1.2 is the tile of the clean build of commit 16a43af, recorded by the commit that adds
 runs/release_1_2.rst, which changes only records and documents against 16a43af; later commits add
