@@ -11,7 +11,10 @@ Pins
 ----
 
 Signal pins are on Metal2 on the bottom and top edges and on Metal3 on the left and right edges.
-Positions are in um from the block's lower-left corner, and ``tsu_tile_pins.csv`` gives every pin.
+The block's outline is 2719.68 x 1307.88 um, the one fixed at RTL freeze; release 1.2's was 0.48 um
+narrower, so the right-edge pins now sit at x = 2719.32 um. Positions are in um from the block's
+lower-left corner, and ``tsu_tile_pins.csv`` gives every pin. The spans below are those of the
+release 1.3 build (commit f0288dd).
 
 .. list-table::
    :header-rows: 1
@@ -46,11 +49,11 @@ sg13g2_mux2_2 each) that selects ``scan_clk`` while ``test_mode`` is high. Each 
 its own tree, and most registers hang below a register clock gate (``sg13g2_slgcp_1``), which is a
 sink of its domain's tree and drives up to eight registers, or a buffer that drives them. Every gate
 is held open in ``shift`` and under ``test_mode``. The ``cfg_clk`` tree carries buffers at its root
-(9 in release 1.2) that bring it to the other trees' mean arrival, so that all port registers sit
-close together in ``shift``. The figures are the clock arrival at register and SRAM clock pins from
-the clock pins, on the final database of the release 1.2 build (commit 16a43af,
-runs/release_1_2.rst), from ``make clock-report`` with the SPEF of each corner. The skew is the
-latest arrival less the earliest.
+(9 in release 1.3, as in release 1.2) that bring it to the other trees' mean arrival, so that
+all port registers sit close together in ``shift``. The figures are the clock arrival at register
+and SRAM clock pins from the clock pins, on the final database of the release 1.3 build (commit
+f0288dd, runs/release_1_3.rst), from ``make clock-report`` with the SPEF of each corner. The skew
+is the latest arrival less the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -62,36 +65,36 @@ latest arrival less the earliest.
      - Fast: min / mean / max (ns)
      - Fast skew (ns)
    * - ``core_clk``
-     - 4,540, 10
-     - 1.735 / 1.975 / 2.116
-     - 0.381
-     - 0.719 / 0.835 / 0.899
-     - 0.179
+     - 4,548, 10
+     - 1.754 / 1.973 / 2.158
+     - 0.404
+     - 0.731 / 0.833 / 0.939
+     - 0.208
    * - ``link_clk``
-     - 3,301, 3
-     - 1.711 / 1.903 / 2.100
-     - 0.389
-     - 0.737 / 0.838 / 0.958
-     - 0.221
+     - 3,302, 3
+     - 1.689 / 1.896 / 2.121
+     - 0.431
+     - 0.704 / 0.810 / 0.951
+     - 0.247
    * - ``port_clk``
      - 485, 0
-     - 1.337 / 1.536 / 1.638
-     - 0.302
-     - 0.558 / 0.645 / 0.668
-     - 0.110
+     - 1.409 / 1.617 / 1.733
+     - 0.324
+     - 0.592 / 0.681 / 0.713
+     - 0.121
    * - ``cfg_clk``
      - 110, 0
-     - 1.900 / 1.974 / 2.061
-     - 0.161
-     - 0.803 / 0.835 / 0.860
-     - 0.058
+     - 1.785 / 1.996 / 2.127
+     - 0.342
+     - 0.755 / 0.844 / 0.885
+     - 0.129
 
 Every domain meets the plan's skew of 0.6 ns and its insertion delay target (2.7 ns for
-``core_clk`` and ``link_clk``, 3.5 ns for ``port_clk``) at both corners. The trees are about
-0.5 ns shorter than release 1.1's, whose latest slow-corner arrivals were 2.622 ns on ``core_clk``
-and 2.642 ns on ``link_clk`` (build 1 of ce7ccc1), so a top that balances to the block's clock
-latency must take the figures of the release that it integrates. In ``shift`` all four trees run
-from ``scan_clk`` through the same muxes, with the same insertion delays.
+``core_clk`` and ``link_clk``, 3.5 ns for ``port_clk``) at both corners. The latest slow-corner
+arrivals are 0.02 to 0.10 ns later than release 1.2's (2.116 ns on ``core_clk``, 2.100 ns on
+``link_clk`` and 1.638 ns on ``port_clk``, build of 16a43af), so a top that balances to the
+block's clock latency must take the figures of the release that it integrates. In ``shift`` all
+four trees run from ``scan_clk`` through the same muxes, with the same insertion delays.
 
 Port budgets
 ------------
@@ -99,8 +102,9 @@ Port budgets
 The budgets count from the mean clock arrival at each interface's port registers. The slack
 figures are the worst over all paths from the interface's inputs and to its outputs (clock pins
 aside), setup at the slow corner and hold at whichever corner is worse. They come from ``make
-handoff`` on the release 1.2 build (runs/release_1_2.rst), which times the hand-off netlist with
-its SPEF and SDC, one mode and corner per session, and writes ``build/handoff/logs/ports.txt``.
+handoff`` on the release 1.3 build (commit f0288dd, runs/release_1_3.rst), which times the
+hand-off netlist with its SPEF and SDC, one mode and corner per session, and writes
+``build/handoff/logs/ports.txt``.
 Every hold minimum is at the fast corner.
 
 .. list-table::
@@ -116,32 +120,32 @@ Every hold minimum is at the fast corner.
      - func
      - 4.5
      - 4.0
-     - 3.772 / 4.738
-     - 0.117 / 0.097
+     - 3.827 / 4.751
+     - 0.091 / 0.133
    * - ``pio_``
      - func
      - 9.0
      - 10.0
-     - 8.981 / 8.510
-     - 0.066 / 0.162
+     - 8.965 / 8.497
+     - 0.052 / 0.170
    * - ``cfg_``
      - func
      - 16.0
      - 16.0
-     - 18.981 / 21.957
-     - 0.037 / 0.148
+     - 19.221 / 21.808
+     - 0.059 / 0.129
    * - ``scan_``
      - shift
      - 10.0
      - 10.0
-     - 27.334 / 26.914
-     - 0.127 / 0.338
+     - 27.186 / 27.210
+     - 0.114 / 0.308
    * - ``*_rst_n``
      - shift
      - 10.0
      - 
-     - 22.273 / 
-     - 0.184 / 
+     - 22.018 / 
+     - 0.125 / 
 
 In ``func`` the reset pins are asynchronous inputs, bounded inside the block by their
 synchronizers. Every input is driven in the SDC by an sg13g2_buf_4 and every output loads 20 fF.
@@ -154,12 +158,12 @@ across the whole height. The chip grid should land on every strap from TopMetal2
 TopMetal2 belongs to the chip, which may route over the whole block on it. Metal1 to TopMetal1
 are obstructed over the whole outline in the abstract.
 
-The block draws 51.61 mW on the workload at the typical corner in the release run of release 1.2
-(runs/release_1_2.rst), against 80.52 mW in release 1.1. Half of it is in the clock buffers
-(26.28 mW) and 30.8% in the flip-flops. With every TopMetal1 pin shape of a rail held at its ideal
-voltage (108 shapes on each rail), the block's own static IR drop at that power is 0.10% on both
-``VDD`` and ``VSS`` (1.2 mV each), against 0.12% and 0.15% in release 1.1. The chip's grid and bumps
-take the rest of the 3% that the specification allows.
+The block draws 49.63 mW on the workload at the typical corner in the sign-off run of the release
+1.3 build (commit f0288dd, runs/release_1_3.rst), against 51.61 mW in release 1.2. Over half of it
+is the clock network (26.75 mW), and 32.2% is in the flip-flops. With every TopMetal1 pin shape of a
+rail held at its ideal voltage (108 shapes on each rail), the block's own static IR drop at that
+power is 0.15% on ``VDD`` (1.78 mV) and 0.14% on ``VSS`` (1.71 mV), against 0.10% on both in
+release 1.2. The chip's grid and bumps take the rest of the 3% that the specification allows.
 
 Metal and active fill are the chip's. The block draws none, so the kit's density rules were not
 run on it, and sign-off's DRC ran without them.
@@ -181,7 +185,7 @@ The eight chains are stitched by position after placement, with a lock-up latch
 ``scan_out[N]`` is the last register's output through an AND gate with ``scan_en``, so it is low
 while ``scan_en`` is low. A chain shifts one bit per ``scan_clk`` cycle and needs as many cycles as
 it has registers; the lock-up latches add no cycle. The lengths and end registers below are those
-of the release 1.2 build (commit 16a43af, runs/release_1_2.rst), as ``flow/scan_stitch.tcl`` wrote
+of the release 1.3 build (commit f0288dd, runs/release_1_3.rst), as ``flow/scan_stitch.tcl`` wrote
 them to
 ``build/flow/reports/scan_chains.rpt``; register names are the final netlist's, without the
 ``$_DFF...`` suffix that synthesis gives them. The scan shift script of ``make final-checks``
@@ -197,63 +201,65 @@ shifts a pattern through each chain end to end on the final netlist.
      - Last register (before ``scan_out``)
      - Domains in order
    * - 0
-     - 1054
+     - 1055
      - 2
-     - ``u_chan_switch.order_slot[9][4]``
-     - ``u_core_pipe.u_thread_sched.gen_context[6].vector_q[12]``
+     - ``u_cfg_port.core_wdata[29]``
+     - ``u_chan_switch.tx_wdata[25]``
      - core, port, core
    * - 1
-     - 1054
+     - 1055
      - 2
-     - ``u_core_pipe.u_thread_sched.gen_context[7].vector_q[12]``
-     - ``u_chan_switch.g_chanend[0].u_chanend.fifo_storage[45]``
+     - ``u_core_pipe.u_pipe_fetch.id_thread[2]``
+     - ``u_event_unit.timer_compare[234]``
      - core, port, core
    * - 2
-     - 1055
-     - 2
-     - ``u_chan_switch.g_chanend[1].u_chanend.fifo_storage[72]``
-     - ``u_chan_switch.g_chanend[0].u_chanend.fifo_storage[75]``
-     - core, port, core
-   * - 3
-     - 1054
-     - 2
-     - ``u_chan_switch.g_chanend[0].u_chanend.fifo_storage[11]``
-     - ``u_chan_switch.g_chanend[4].u_chanend.fifo_storage[25]``
-     - core, port, core
-   * - 4
-     - 1054
-     - 3
-     - ``u_chan_switch.g_chanend[4].u_chanend.fifo_storage[121]``
-     - ``u_link_tx.pass_storage[910]``
-     - core, port, core, link
-   * - 5
-     - 1055
-     - 2
-     - ``u_link_tx.pass_storage[415]``
-     - ``u_link_tx.pass_storage[899]``
-     - link, port, link
-   * - 6
-     - 1054
-     - 3
-     - ``u_link_tx.pass_storage[111]``
-     - ``u_link_tx.priority_word[49]``
-     - link, port, cfg, link
-   * - 7
      - 1056
      - 2
-     - ``u_link_tx.priority_word[51]``
-     - ``u_link_rx.in_check[0]``
+     - ``u_tx_desc_fifo.storage[33]``
+     - ``u_chan_switch.g_chanend[5].u_chanend.dest[15]``
+     - core, port, core
+   * - 3
+     - 1056
+     - 2
+     - ``u_chan_switch.g_chanend[3].u_chanend.packet_dest[10]``
+     - ``u_chan_switch.g_chanend[5].u_chanend.fifo_storage[62]``
+     - core, port, core
+   * - 4
+     - 1055
+     - 3
+     - ``u_chan_switch.g_chanend[6].u_chanend.fifo_storage[94]``
+     - ``u_link_tx.queue_slot[73]``
+     - core, port, core, link
+   * - 5
+     - 1056
+     - 2
+     - ``u_link_tx.queue_slot[72]``
+     - ``u_link_tx.header_max[80]``
+     - link, port, link
+   * - 6
+     - 1055
+     - 3
+     - ``u_link_tx.header_max[81]``
+     - ``u_link_tx.pass_storage[1095]``
+     - link, port, cfg, link
+   * - 7
+     - 1057
+     - 2
+     - ``u_link_tx.pass_storage[1279]``
+     - ``u_link_rx.buffer_wdata[31]``
      - link, cfg, link
 
-The chains hold 8,436 registers and 18 lock-up latches in all.
+The chains hold 8,445 registers and 18 lock-up latches in all.
 
-Release 1.2 changes the test protocol in two ways that a pattern generator must
-know. Every register clock gate is open while ``test_mode`` or ``scan_en`` is high, so gated
-registers shift and capture like ungated ones, and scan does not test the gate enables. The
-registers behind each SRAM read port load 0 while ``test_mode`` is high, so capture never reads
-SRAM data. Pins, outline and chain count are unchanged, and the chains hold three registers more
-than release 1.1's 8,433, with the same 18 lock-up latches. Since the stitch follows placement,
-every chain's end registers differ from release 1.1's.
+Two rules of the test protocol matter to a pattern generator. Every register clock gate is open
+while ``test_mode`` or ``scan_en`` is high, so gated registers shift and capture like ungated
+ones, and scan does not test the gate enables. The registers behind each SRAM read port load 0
+while ``test_mode`` is high, so capture never reads SRAM data. Release 1.3 keeps release 1.2's
+protocol, pins, chain count and lock-up latches; its chains hold nine registers more than release
+1.2's 8,436: the eight threads' PC-write flags in ``thread_sched`` and one register of
+``link_rx``'s drop count, which the release 1.3 mends add. Since the stitch follows placement, every
+chain's end registers differ from release 1.2's, so patterns must be generated from the netlist of
+the release that is integrated.
 
 Views
 -----
@@ -407,12 +413,12 @@ cell that reaches several endpoints is divided evenly among them, so counts can 
 The slack is the class's worst hold path. The limit on the total is given in the tsu_tile
 specification, section Hold at the SRAM pins.
 
-The figures come from the final database of the release 1.2 build (commit 16a43af,
-runs/release_1_2.rst), with the SPEF of each corner, as ``make final-checks`` ran it there. The
+The figures come from the final database of the release 1.3 build (commit f0288dd,
+runs/release_1_3.rst), with the SPEF of each corner, as ``make final-checks`` ran it there. The
 flow SDC leaves ``test_mode`` free, so paths that exist only in ``shift`` (reset pins, and crossings
 whose clocks meet only on ``scan_clk``) are classed with the rest. No cell was left without a hold
-path through it. The share is of the 994,149.7 um2 of standard-cell area. Release 1.1 had 678 hold
-cells (11,038.8 um2, 1.01%).
+path through it. The share is of the 987,037.2 um2 of standard-cell area. Release 1.2 had 556 hold
+cells (9,043.0 um2, 0.91%).
 
 .. list-table::
    :header-rows: 1
@@ -424,77 +430,77 @@ cells (11,038.8 um2, 1.01%).
      - Worst hold, fast (ns)
      - Worst hold, slow (ns)
    * - Macro pins
-     - 196.8
-     - 3,176.9
-     - 0.32
-     - 0.043
-     - 0.150
+     - 205.1
+     - 3,328.7
+     - 0.34
+     - 0.041
+     - 0.138
    * - Reset pins
      - 2.9
      - 47.9
      - 0.00
-     - 0.295
-     - 0.692
+     - 0.119
+     - 0.360
    * - Link ports (``lrx_``, ``ltx_``)
-     - 13.0
-     - 212.3
+     - 14.0
+     - 228.6
      - 0.02
-     - 0.242
-     - 0.701
+     - 0.228
+     - 0.692
    * - Port block pins (``pio_``)
-     - 30.0
-     - 489.9
+     - 31.0
+     - 506.2
      - 0.05
-     - 0.254
-     - 0.686
+     - 0.258
+     - 0.688
    * - Register port (``cfg_``)
-     - 47.0
-     - 767.5
-     - 0.08
-     - 0.236
-     - 0.640
+     - 45.0
+     - 734.8
+     - 0.07
+     - 0.229
+     - 0.615
    * - Scan ports
      - 2.0
      - 32.7
      - 0.00
-     - 0.307
-     - 0.913
+     - 0.174
+     - 0.523
    * - Other ports
      - 0.1
      - 1.1
      - 0.00
-     - 0.773
-     - 1.972
+     - 0.695
+     - 1.924
    * - Scan chains
-     - 83.1
-     - 1,356.2
-     - 0.14
-     - 0.194
-     - 0.675
+     - 31.5
+     - 514.8
+     - 0.05
+     - 0.247
+     - 0.722
    * - Domain crossings
-     - 161.1
-     - 2,630.7
-     - 0.26
+     - 148.2
+     - 2,419.6
+     - 0.25
      - 0.101
-     - 0.297
+     - 0.299
    * - Same domain
-     - 18.0
-     - 293.7
-     - 0.03
-     - 0.271
-     - 0.772
+     - 10.7
+     - 174.0
+     - 0.02
+     - 0.281
+     - 0.744
    * - Other
-     - 2.1
-     - 34.2
+     - 1.6
+     - 25.8
      - 0.00
-     - 0.549
-     - 1.472
+     - 0.670
+     - 1.799
    * - Total
-     - 556
-     - 9,043.0
-     - 0.91
-     - 
-     - 
+     - 492
+     - 8,014.2
+     - 0.81
+     -
+     -
 
 The worst path of each class, at the fast corner, as the report prints it:
 
@@ -507,53 +513,52 @@ The worst path of each class, at the fast corner, as the report prints it:
      - End point
    * - Macro pins
      - link_clk
-     - ``u_link_rx.buffer_wdata[4]``
-     - ``u_rx_buffer.u_sram/A_DIN[4]``
+     - ``u_link_tx.buffer_addr[8]``
+     - ``u_tx_buffer.u_sram/B_ADDR[8]``
    * - Reset pins
      - scan_clk
      - ``cfg_rst_n``
-     - ``u_cfg_reset_sync.stage2/RESET_B``
+     - ``u_cfg_reset_sync.stage1/RESET_B``
    * - Link ports
      - link_clk
      - ``lrx_check[3]``
      - ``u_link_rx.in_check[3]/D``
    * - Port block pins
      - port_clk
-     - ``pio_in[17]``
-     - ``u_port_block.shift_in[57]/D``
+     - ``pio_in[29]``
+     - ``u_port_block.shift_in[29]/D``
    * - Register port
      - cfg_clk
-     - ``cfg_wdata[9]``
-     - ``u_cfg_port.held_wdata[9]/D``
+     - ``cfg_wdata[22]``
+     - ``u_cfg_port.held_wdata[22]/D``
    * - Scan ports
      - scan_clk
-     - ``scan_in[7]``
-     - ``u_link_tx.priority_word[51]/SCD``
+     - ``scan_in[0]``
+     - ``u_cfg_port.core_wdata[29]/SCD``
    * - Other ports
      - scan_clk
      - ``link_rst_n``
      - ``u_link_tx.buffer_access/D``
    * - Scan chains
-     - scan_clk
-     - ``u_link_tx.remove_mask[12]``
-     - ``u_link_tx.queue_valid[12]/SCD``
+     - core_clk
+     - ``u_core_pipe.u_pipe_decode.ex_target[7]``
+     - ``u_core_pipe.u_lmem_2.rdata[4]/SCD``
    * - Domain crossings
      - scan_clk
-     - ``u_port_block.snapshot_port[44]``
-     - ``u_port_block.snapshot_core[76]/D``
+     - ``u_port_block.snapshot_port[4]``
+     - ``u_port_block.snapshot_core[100]/D``
    * - Same domain
-     - scan_clk
-     - ``u_link_rx.local_poison``
-     - ``u_link_rx.desc[14]/D``
-   * - Other
      - link_clk
-     - ``u_link_rx.buffer_access``
-     - ``u_rx_buffer.u_a_clock_gate.u_cell/GATE``
+     - ``u_link_tx.read_tag_slot[2][0]``
+     - ``u_link_tx.fetched_slot[0]/D``
+   * - Other
+     - core_clk
+     - ``u_cfg_port.core_idle``
+     - ``u_cfg_port.u_core_copy_clock_gate.u_cell_clone_3/GATE``
 
-At the slow corner the same paths are the worst, except in three classes: ``scan_in[0]`` to
-``u_chan_switch.order_slot[9][4]/SCD`` (scan ports), ``u_rx_desc_fifo.u_read_pointer_sync.stage1[1]``
-to ``u_link_rx.desc[4]/SCD`` on ``link_clk`` (scan chains) and ``u_link_rx.cfg_rdata[22]`` to
-``u_cfg_port.link_result[22]/D`` (same domain). Register names are given without the ``$_DFF...``
+At the slow corner the same paths are the worst, except in two classes:
+``u_link_rx.buffer_wdata[3]`` to ``u_rx_buffer.u_sram/A_DIN[3]`` on ``link_clk`` (macro pins) and
+``u_link_tx.read_tag_slot[2][3]`` to ``u_link_tx.fetched_slot[3]/D`` (same domain). Register names are given without the ``$_DFF...``
 suffix of the netlist.
 
 ``tests/cases/hold_report_sram_delays.tcl`` puts

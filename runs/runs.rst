@@ -352,7 +352,7 @@ named in the first column.
      - 994,150
      - 50.89% at the floorplan
    * - :doc:`release_1_3`
-     - ab04ab9, ECO rounds from a3f7a70
+     - ab04ab9, ECO rounds from a3f7a70 (the earlier build)
      - routed; the build's sign-off run failed on one crossing entry (mended in f1fe521), and the
        release run with f1fe521's configuration gave SIGNOFF PASS
      - 0.58 / 0
@@ -364,6 +364,20 @@ named in the first column.
      - 0
      - 0
      - 986,954
+     - 50.90% at the floorplan
+   * - :doc:`release_1_3`
+     - f0288dd
+     - routed, signed off: one uninterrupted ``make signoff`` from a clean clone, SIGNOFF PASS,
+       and the release run
+     - 0.33 / 0
+     - 0.99 / 0
+     - 8.49 / 0
+     - 18.11 / 0
+     - 16.719
+     - 0.041
+     - 0
+     - 0
+     - 987,037
      - 50.90% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
@@ -378,7 +392,8 @@ signoff_708752c (``flow/module_picture.py``). ``placed.png`` is the placed layou
 clean build of 6d154a4 (:doc:`power_recovery`). ``routed_a6db8a6.png`` is the final layout of the
 clean build of a6db8a6 (:doc:`rebuild_a6db8a6`), ``routed_e7d483c.png`` that of the clean build
 of e7d483c (:doc:`power_recovery`), ``routed_16a43af.png`` that of the clean build of 16a43af,
-the release 1.2 build (:doc:`release_1_2`), and ``routed_a3f7a70.png`` that of the release 1.3
-build (:doc:`release_1_3`).
+the release 1.2 build (:doc:`release_1_2`), ``routed_a3f7a70.png`` that of the earlier,
+resumed release 1.3 build, and ``routed_f0288dd.png`` that of the release 1.3 build of f0288dd
+(:doc:`release_1_3`).
 
 .. image:: routed.png

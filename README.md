@@ -8,22 +8,21 @@ and five SEC-DED check bits per cycle in each direction, cut-through pass-throug
 Four 8-bit ports run on an external strobe clock, and a request/acknowledge register port loads
 the route table, vectors and memory. The tile is laid out flat with nine SRAMs.
 
-![Routed tile of release 1.3](runs/routed_a3f7a70.png)
+![Routed tile of release 1.3](runs/routed_f0288dd.png)
 
 Release 1.3 mends three RTL bugs (a `THREAD_PC` write to a running thread that was usually lost,
 queued local packets that held every transmit slot from 16 channel ends on, and a local packet
 cut off by a long core reset that `LINK_DROPS` did not count) and builds the tile to the outline
-fixed at RTL freeze, one placement site wider than release 1.2. It is **not yet signed off as a
-release**: its build was resumed after an ECO fix (a3f7a70) instead of running in one piece, and
-that build's own sign-off run failed on one crossing entry of the sign-off configuration, which
-f1fe521 mends. With that configuration, `signoff run --release` on the same build gave **SIGNOFF
-PASS** (30 checks passed; frozen, rebuilt, levels and faults had nothing to judge). The tile draws **49.62 mW** on the workload and has
-**986,954 um2** of standard cells (runs/release_1_3.rst). `signoff` is the project's sign-off tool,
-and only SIGNOFF PASS from it is a sign-off.
+fixed at RTL freeze, one placement site wider than release 1.2. It is **signed off**: one
+uninterrupted `make signoff` of commit f0288dd from a clean clone gave **SIGNOFF PASS** (29 checks
+passed; frozen, rebuilt, levels and faults had nothing to judge, and record wrote the build's
+figures), with the project's final checks and the hand-off checks passing, and `signoff run
+--release` on that build gave **SIGNOFF PASS** (30 checks passed).
+The tile draws **49.63 mW** on the workload and has **987,037 um2** of standard cells
+(runs/release_1_3.rst). `signoff` is the project's sign-off tool, and only SIGNOFF PASS from it is a
+sign-off.
 
-Release 1.2 (the clean build of 16a43af, runs/release_1_2.rst) is the last release signed off by an
-uninterrupted `make signoff` from a clean clone, with SIGNOFF PASS from that run and from
-`signoff run --release`.
+Release 1.2 (the clean build of 16a43af, runs/release_1_2.rst) was signed off the same way.
 
 Release 1.2 keeps release 1.1's function, pins, outline and timing targets. Most registers load
 through integrated clock gates instead of recirculating muxes, each SRAM is enabled and clocked
@@ -39,24 +38,23 @@ either: a clean rebuild stopped in the third ECO round (runs/rebuild_4e88351.rst
 
 ## Targets and measured results
 
-Release 1.3's figures come from its build (runs/release_1_3.rst): the sign-off report of its `make
-signoff`, whose only failed item was the crossing entry that f1fe521 mends, and `make final-checks`
-on its final views. Release 1.2's come from the clean build of 16a43af (runs/release_1_2.rst).
+Release 1.3's figures come from the clean build of f0288dd (runs/release_1_3.rst): the sign-off
+report of its `make signoff`, and `make final-checks` on its final views. Release 1.2's come from the clean build of 16a43af (runs/release_1_2.rst).
 
-| Target | Bound | Release 1.2 (16a43af) | Release 1.3 build (ab04ab9, ECO from a3f7a70) | Source |
+| Target | Bound | Release 1.2 (16a43af) | Release 1.3 (f0288dd) | Source |
 | --- | --- | --- | --- | --- |
 | Instructions per 1000 core cycles, eight threads ready | at least 1000 | 1000 | 1000 | sign-off `goals` |
 | Link receive, bytes per 1000 link cycles | at least 1000 | 1000 | 1000 | the same |
 | Link transmit, bytes per 1000 link cycles | at least 1000 | 1000 | 1000 | the same |
 | Pass-through latency, link cycles | at most 9 | 7 | 7 | the same |
-| Setup, slow corner, func and shift | met | func +0.114 ns (`u_cfg_port.core_addr[0]` to a thread's `pc_q[2]`), shift +16.271 ns | func +0.578 ns (`u_chan_switch.allocated_slot[3]` to `io_rdata[12]`), shift +16.722 ns | sign-off `slack` |
-| Hold, every corner, both modes | met | +0.037 ns (func, fast corner), shift +0.042 ns | +0.043 ns (func, fast corner), shift +0.046 ns | the same |
-| Hold buffers and delay cells | under 8% of cell area | 0.91% (556 cells, 9,043 um2) | 0.81% (493 cells, 8,031 um2) | `make hold-report` in `make final-checks` |
-| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | slow: core_clk 0.381, link_clk 0.389, port_clk 0.302, cfg_clk 0.161 ns; fast: at most 0.221 ns | slow: core_clk 0.402, link_clk 0.425, port_clk 0.325, cfg_clk 0.343 ns; fast: at most 0.244 ns | `make clock-report` in `make final-checks` |
-| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | slow: core_clk 2.116, link_clk 2.100, port_clk 1.638 ns | slow: core_clk 2.161, link_clk 2.124, port_clk 1.745 ns | the same |
+| Setup, slow corner, func and shift | met | func +0.114 ns (`u_cfg_port.core_addr[0]` to a thread's `pc_q[2]`), shift +16.271 ns | func +0.334 ns (`u_chan_switch.allocated_slot[3]` to `io_rdata[12]`), shift +16.719 ns | sign-off `slack` |
+| Hold, every corner, both modes | met | +0.037 ns (func, fast corner), shift +0.042 ns | +0.041 ns (func, fast corner), shift +0.045 ns | the same |
+| Hold buffers and delay cells | under 8% of cell area | 0.91% (556 cells, 9,043 um2) | 0.81% (492 cells, 8,014 um2) | `make hold-report` in `make final-checks` |
+| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | slow: core_clk 0.381, link_clk 0.389, port_clk 0.302, cfg_clk 0.161 ns; fast: at most 0.221 ns | slow: core_clk 0.404, link_clk 0.431, port_clk 0.324, cfg_clk 0.342 ns; fast: at most 0.247 ns | `make clock-report` in `make final-checks` |
+| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | slow: core_clk 2.116, link_clk 2.100, port_clk 1.638 ns | slow: core_clk 2.158, link_clk 2.121, port_clk 1.733 ns | the same |
 | Static IR drop per rail | under 3% | 0.10% (1.2 mV) | 0.15% (1.78 mV) | sign-off `ir`, fed over the TopMetal1 pins |
-| Power (typical corner, the workload run) | at most 72 mW | 51.61 mW | **49.62 mW** | sign-off `power` |
-| Standard-cell area (`cell_area_um2`) | at most 1,000,000 um2 | 994,150 um2 | **986,954 um2** | the same |
+| Power (typical corner, the workload run) | at most 72 mW | 51.61 mW | **49.63 mW** | sign-off `power` |
+| Standard-cell area (`cell_area_um2`) | at most 1,000,000 um2 | 994,150 um2 | **987,037 um2** | the same |
 | Die area | at least 3,556,800 and at most 3,557,100 um2 (the outline of the RTL freeze) | 3,556,387 um2 (2719.20 x 1307.88 um, under the lower bound added since) | 3,557,015 um2 (2719.68 x 1307.88 um) | sign-off `goals` |
 | Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 33,624 logic cells | 33,719 logic cells, 23% under the corrected plan, since the clock gates replaced the recirculating muxes | sign-off `size`; runs/cell_count.rst |
 
@@ -92,7 +90,7 @@ Closed:
   all eight chains, the hold-cell share, the clock report at both corners, the outline and
   utilization at the floorplan (the outline of the RTL freeze, at most 53%), the congested-route stop, the
   ECO legalization and antenna checks, and the tree stage's gate clone check. Each script fails on
-  its bad input in `tests/cases` (all passed in the build of 16a43af and in the release 1.3 build).
+  its bad input in `tests/cases` (all passed in the builds of 16a43af and f0288dd).
 
 Open, or not checked:
 
@@ -106,9 +104,11 @@ Open, or not checked:
 - A descriptor that has already entered the crossing when the core resets is cleared with the
   channel ends and not counted in `LINK_DROPS`, like a packet already in a channel end's FIFO.
 
-- The I/O read register stage (design review PR-3) is not built. The I/O read is no longer the
-  worst path: on the project's own STA with sign-off's slow-corner SPEF of 16a43af it has +0.401 ns
-  to `u_chan_switch.io_rdata` and +0.872 ns to `u_port_block.io_rdata` (runs/power_recovery.rst,
+- The I/O read register stage (design review PR-3) is not built. In release 1.3 the I/O read is
+  again the worst path at sign-off: `u_chan_switch.allocated_slot[3]` to
+  `u_chan_switch.io_rdata[12]`, +0.334 ns at the slow corner (runs/release_1_3.rst). In release
+  1.2, on the project's own STA with sign-off's slow-corner SPEF of 16a43af, it had +0.401 ns to
+  `u_chan_switch.io_rdata` and +0.872 ns to `u_port_block.io_rdata` (runs/power_recovery.rst,
   section I/O read at sign-off).
 - Review rows PR-10 to PR-12 are open and listed (doc/design_review.rst). The gates of PR-10 and
   PR-11 are now held to an accepted list by `make gate-enables`; the masking logic that makes them
@@ -127,12 +127,10 @@ Open, or not checked:
   That stage passes on its outputs; the netlist stage simulates the synthesized cells instead.
 - The ECO path for an incremental route without the router's rerouting line (750a037) was not
   taken in the release 1.2 or 1.3 builds; it was run only on one ECO round of e7d483c's database.
-- A clean, uninterrupted `make signoff` of release 1.3's closing commit has not been run. The
-  release 1.3 build was resumed after the ECO fix of a3f7a70, and its own sign-off run failed on the
-  crossing entry that f1fe521 mends (runs/release_1_3.rst).
-- An ECO round with nothing to mend keeps the routed database and does not start the router. The
-  fourth round of the release 1.3 build took that path; the earlier rounds began with electrical
-  violations (140, 8 and 0 after the targeted edits) and routed.
+- An ECO round with nothing to mend keeps the routed database and does not start the router. Only
+  the fourth round of the earlier, resumed release 1.3 build took that path (runs/release_1_3.rst,
+  section The earlier build). In the build of f0288dd every round began with electrical violations
+  (168, 9, 3 and 6) and routed.
 - No clean build of release 1.1 with the hold margin of 6d154a4 was run; release 1.2 supersedes it.
 - DRC density rules are not switched on in `signoff/tsu_tile.toml`, because the block draws no
   metal or active fill; fill is the chip's (doc/integration.rst). The release run's DRC left out
@@ -141,12 +139,15 @@ Open, or not checked:
 
 ## Releases
 
-Release 1.3 is open. Its RTL (three mends), its outline (that of the RTL freeze) and the
-documents are in place, and its build is recorded in runs/release_1_3.rst, with the failing and
-passing runs of each mend. `signoff run --release` on its build, with f1fe521's configuration,
-gave SIGNOFF PASS. What it still needs is an uninterrupted `make signoff` of its closing commit
-from a clean clone, with SIGNOFF PASS, and `signoff run --release` on that build.
-doc/integration.rst still gives release 1.2's outline, pins and figures.
+Release 1.3 is the tile of the clean build of commit f0288dd, recorded by the commit that brings
+runs/release_1_3.rst up to that build, which changes only records and documents against f0288dd.
+Delivered: the same set of views as release 1.2, rebuilt by `make handoff` from the release 1.3
+build, with doc/integration.rst updated to its outline, clocks, port budgets, power, scan chains
+and hold cells. Checked by: `make signoff` from a clean clone in one piece (SIGNOFF PASS) and
+`signoff run --release` on its build (SIGNOFF PASS). For the chip team, the outline is 0.48 um
+wider than release 1.2's, so the right-edge `ltx_` pins sit 0.48 um further east; pin names, the
+other pin positions, power pins and the test protocol are unchanged; the scan chains hold nine
+more registers, and the clock trees' latest arrivals are 0.02 to 0.10 ns later.
 
 Release 1.2 is the tile of the clean build of commit 16a43af, recorded by the commit that adds
 runs/release_1_2.rst, which changes only records and documents against 16a43af; later commits add
