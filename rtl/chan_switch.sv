@@ -85,10 +85,14 @@ module chan_switch
   localparam int INDEX_BITS = NUM_CHANENDS > 1 ? $clog2(NUM_CHANENDS) : 1;
   localparam int INDEX_SPAN = 1 << INDEX_BITS;
 
-  // Queued packets may hold at most half of each buffer. Two per channel end would otherwise take
-  // every slot from 16 channel ends on, and the bound costs nothing up to 8.
-  localparam int QUEUED_SLOTS = 16;
-  localparam bit QUEUE_BOUNDED = 2 * NUM_CHANENDS > QUEUED_SLOTS;
+  // Slots that queued packets may hold. Each channel end can have one packet open, and an open
+  // packet holds a transmit slot, so queued local packets may hold 16 transmit slots, or
+  // 32 - NUM_CHANENDS from 17 channel ends on: every channel end can then always open a packet.
+  // Received packets may hold 16 receive slots; the link side fills one at a time. Two queued
+  // packets per channel end never reach either bound at 8 channel ends, so there is no counter.
+  localparam int TX_QUEUED_SLOTS = NUM_CHANENDS > 16 ? NUM_SLOTS - NUM_CHANENDS : 16;
+  localparam int RX_QUEUED_SLOTS = 16;
+  localparam bit QUEUE_BOUNDED = 2 * NUM_CHANENDS > TX_QUEUED_SLOTS || 2 * NUM_CHANENDS > RX_QUEUED_SLOTS;
 
   localparam logic [2:0] REG_DATA = 3'd0;
   localparam logic [2:0] REG_DEST = 3'd1;
@@ -543,8 +547,8 @@ module chan_switch
       end
     end
 
-    assign tx_queued_full = tx_queued >= 5'(QUEUED_SLOTS);
-    assign rx_queued_full = rx_queued >= 5'(QUEUED_SLOTS);
+    assign tx_queued_full = tx_queued >= 5'(TX_QUEUED_SLOTS);
+    assign rx_queued_full = rx_queued >= 5'(RX_QUEUED_SLOTS);
   end else begin : g_queued_slots_unbounded
     assign tx_queued_full = 1'b0;
     assign rx_queued_full = 1'b0;

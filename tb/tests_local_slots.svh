@@ -1,7 +1,7 @@
 // Queued packets against the slots of both packet buffers
 
   localparam int SLOTS_RESULT = 'h3000;
-  localparam int QUEUED_SLOTS = 16;
+  localparam int RECEIVE_QUEUED_SLOTS = 16;
   localparam bit [31:0] REPLY_TAG = 32'h5EB1_0001;
 
 `ifdef BENCH_CHANENDS
@@ -10,22 +10,28 @@
   localparam int SLOTS_CHANENDS = NUM_CHANENDS;
 `endif
 
+  // Transmit slots that queued local packets may hold (Interface, Channel ends): 16, and
+  // 32 - NUM_CHANENDS from 17 channel ends on, so that every channel end can open a packet
+  function automatic int transmit_queued_limit(int chanends);
+    return chanends > 16 ? 32 - chanends : 16;
+  endfunction
+
   // Packets that stay queued when two rounds go to channel ends 0 to targets - 1 and none is
   // read. The first ones take the slots up to the limit and every later one is dropped.
-  function automatic int queued_at(int chanend, int targets);
+  function automatic int queued_at(int chanend, int targets, int limit);
     int held = 0;
     int count = 0;
     for (int round = 0; round < 2; round++)
       for (int e = 0; e < targets; e++)
-        if (held < QUEUED_SLOTS) begin
+        if (held < limit) begin
           held++;
           count += e == chanend;
         end
     return count;
   endfunction
 
-  function automatic int dropped_of(int targets);
-    return 2 * targets > QUEUED_SLOTS ? 2 * targets - QUEUED_SLOTS : 0;
+  function automatic int dropped_of(int targets, int limit);
+    return 2 * targets > limit ? 2 * targets - limit : 0;
   endfunction
 
   task automatic wait_count(int unsigned address, int target, int timeout_us);
@@ -51,7 +57,8 @@
     int client_chanend = SLOTS_CHANENDS - 1;
     int reply_chanend = SLOTS_CHANENDS - 2;
     int targets = SLOTS_CHANENDS > 22 ? 22 : SLOTS_CHANENDS;
-    int drops = dropped_of(targets);
+    int limit = transmit_queued_limit(SLOTS_CHANENDS);
+    int drops = dropped_of(targets, limit);
     int unsigned progress = SLOTS_RESULT;
     int unsigned requests = SLOTS_RESULT + 4;
     rv_program client;
@@ -189,7 +196,7 @@
       int last = -1;
       for (int r = 0; r < 3; r++) begin
         bit [31:0] head = got[6 * r];
-        bit from_round = r == 0 && queued_at(0, targets) == 2;
+        bit from_round = r == 0 && queued_at(0, targets, limit) == 2;
         for (int i = 1; i < 6; i++)
           check_equal(got[6 * r + i], head + i, $sformatf("word %0d of request %0d read later", i, r));
         if (from_round)
@@ -210,7 +217,7 @@
     tsu_packet delivered[$];
     bit [31:0] expected[$];
     rv_program reader;
-    int waiting = queued_at(0, SLOTS_CHANENDS);
+    int waiting = queued_at(0, SLOTS_CHANENDS, RECEIVE_QUEUED_SLOTS);
     int unsigned progress = SLOTS_RESULT;
     bit ok;
 
@@ -228,7 +235,8 @@
       end
     wait_source_idle();
     #(5us);
-    cfg_expect(REG_CORE_DROPS, dropped_of(SLOTS_CHANENDS), "CORE_DROPS after two rounds to every channel end");
+    cfg_expect(REG_CORE_DROPS, dropped_of(SLOTS_CHANENDS, RECEIVE_QUEUED_SLOTS),
+               "CORE_DROPS after two rounds to every channel end");
     cfg_expect(REG_LINK_DROPS, 0, "LINK_DROPS after two rounds to every channel end");
 
     // One packet at a time, each sent once the reader has taken the one before
@@ -266,7 +274,7 @@
 
     words_of(delivered, expected);
     check_received(SLOTS_RESULT + 'h100, expected, "channel end 0 beside channel ends never read");
-    cfg_expect(REG_CORE_DROPS, dropped_of(SLOTS_CHANENDS), "CORE_DROPS after the reader");
+    cfg_expect(REG_CORE_DROPS, dropped_of(SLOTS_CHANENDS, RECEIVE_QUEUED_SLOTS), "CORE_DROPS after the reader");
     cfg_expect(REG_LINK_DROPS, 0, "LINK_DROPS after the reader");
     halt_all_threads();
   endtask

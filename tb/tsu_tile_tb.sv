@@ -94,13 +94,14 @@ module tsu_tile_tb;
   `include "tests_pc_write.svh"
   `include "tests_reset_local.svh"
   `include "tests_local_slots.svh"
+  `include "tests_open_slots.svh"
 
   // Run selection. Each run is its own process, which keeps every compiled
   // coroutine to a moderate size.
 
-  string test_names[15] = '{"workload", "isa", "events", "chanends", "link_route", "link_errors", "link_priority",
+  string test_names[16] = '{"workload", "isa", "events", "chanends", "link_route", "link_errors", "link_priority",
                             "reset_core", "reset_link", "reset_port", "reset_cfg", "ports_cfg", "pc_write",
-                            "reset_local", "local_slots"};
+                            "reset_local", "local_slots", "open_slots"};
   int test_index;
 
   initial begin wait (test_index == 2);  void'($urandom(seed)); test_workload();      finish_run(); end
@@ -118,6 +119,7 @@ module tsu_tile_tb;
   initial begin wait (test_index == 14); void'($urandom(seed)); test_pc_write();      finish_run(); end
   initial begin wait (test_index == 15); void'($urandom(seed)); test_reset_local();   finish_run(); end
   initial begin wait (test_index == 16); void'($urandom(seed)); test_local_slots();   finish_run(); end
+  initial begin wait (test_index == 17); void'($urandom(seed)); test_open_slots();    finish_run(); end
 
   initial begin
     string name;
