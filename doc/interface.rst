@@ -530,12 +530,31 @@ over the cap or for a missing channel end. One channel end that is never read do
 others.
 
 A queued packet holds a buffer slot until its last word is in the FIFO. Packets sent to this
-node by its own threads hold transmit slots and packets from the link hold receive slots, and
-each kind can hold at most 16 of its buffer's 32 slots. With 8 channel ends, two packets per
-channel end fill exactly 16 and the limit is not reached. With 9 to 24 channel ends, a packet
-that arrives while its kind holds 16 slots is dropped and counted in ``CORE_DROPS`` like a
-packet over the cap. Queued packets therefore leave at least 16 transmit slots for packets
-being written and packets waiting to go east.
+node by its own threads hold transmit slots and packets from the link hold receive slots. An
+open packet holds a transmit slot from its first word, and each channel end has at most one
+open packet. Queued packets may hold at most these slots of each 32-slot buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel ends
+     - Transmit slots for queued local packets
+     - Receive slots for queued packets from the link
+   * - 8 to 16
+     - 16
+     - 16
+   * - 17 to 24
+     - 32 - ``NUM_CHANENDS`` (15 at 17, 8 at 24)
+     - 16
+
+With 8 channel ends, two packets per channel end fill exactly 16 slots of either kind and the
+limits are not reached. With 9 to 24 channel ends, a packet that arrives while its kind holds
+its limit is dropped and counted in ``CORE_DROPS`` like a packet over the cap. Queued packets
+therefore leave at least ``NUM_CHANENDS`` transmit slots, and at least 16, for packets being
+written and packets waiting to go east. That is one for each channel end's open packet, so a
+``CHAN_DATA`` write that opens a packet and finds no free slot waits only until a packet already
+closed for the link has been sent east, which it is while ``ltx_stop`` allows. The link side
+fills one receive slot at a time, so the 16 receive slots left free are enough for it.
 
 Two threads may use one channel end. Their accesses are served in the order they reach the
 pipeline's memory stage, one per cycle, and words written by two threads into one open packet

@@ -45,7 +45,9 @@ Units
      - core
      - Core side of both packet buffers: received-slot queues per channel end, unpacking into
        the token FIFOs, transmit slot pool, local delivery, node register. Above 8 channel ends,
-       queued packets may hold at most 16 slots of each buffer.
+       queued packets may hold at most 16 receive slots and 16 transmit slots, or
+       32 - ``NUM_CHANENDS`` transmit slots from 17 channel ends on (Interface of tsu_tile, section
+       Channel ends).
    * - ``link_rx``
      - link
      - West input register, SEC-DED decode, framing, route lookup, priority replacement, local
