@@ -14,7 +14,7 @@ Signal pins are on Metal2 on the bottom and top edges and on Metal3 on the left 
 The block's outline is 2719.68 x 1307.88 um, the one fixed at RTL freeze; release 1.2's was 0.48 um
 narrower, so the right-edge pins now sit at x = 2719.32 um. Positions are in um from the block's
 lower-left corner, and ``tsu_tile_pins.csv`` gives every pin. The spans below are those of the
-release 1.3 build (commit f0288dd).
+release 1.4 build (commit 88606f2), whose pin file equals release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -49,10 +49,10 @@ sg13g2_mux2_2 each) that selects ``scan_clk`` while ``test_mode`` is high. Each 
 its own tree, and most registers hang below a register clock gate (``sg13g2_slgcp_1``), which is a
 sink of its domain's tree and drives up to eight registers, or a buffer that drives them. Every gate
 is held open in ``shift`` and under ``test_mode``. The ``cfg_clk`` tree carries buffers at its root
-(9 in release 1.3, as in release 1.2) that bring it to the other trees' mean arrival, so that
-all port registers sit close together in ``shift``. The figures are the clock arrival at register
-and SRAM clock pins from the clock pins, on the final database of the release 1.3 build (commit
-f0288dd, runs/release_1_3.rst), from ``make clock-report`` with the SPEF of each corner. The skew
+(9 in release 1.4, as in releases 1.2 and 1.3) that bring it to the other trees' mean arrival, so
+that all port registers sit close together in ``shift``. The figures are the clock arrival at
+register and SRAM clock pins from the clock pins, on the final database of the release 1.4 build
+(commit 88606f2, runs/release_1_4.rst), from ``make clock-report`` with the SPEF of each corner. The skew
 is the latest arrival less the earliest.
 
 .. list-table::
@@ -66,34 +66,34 @@ is the latest arrival less the earliest.
      - Fast skew (ns)
    * - ``core_clk``
      - 4,548, 10
-     - 1.754 / 1.973 / 2.158
-     - 0.404
-     - 0.731 / 0.833 / 0.939
+     - 1.734 / 1.958 / 2.142
+     - 0.408
+     - 0.726 / 0.828 / 0.935
      - 0.208
    * - ``link_clk``
      - 3,302, 3
-     - 1.689 / 1.896 / 2.121
-     - 0.431
-     - 0.704 / 0.810 / 0.951
-     - 0.247
+     - 1.683 / 1.886 / 2.111
+     - 0.428
+     - 0.702 / 0.807 / 0.948
+     - 0.246
    * - ``port_clk``
      - 485, 0
-     - 1.409 / 1.617 / 1.733
-     - 0.324
-     - 0.592 / 0.681 / 0.713
-     - 0.121
+     - 1.440 / 1.646 / 1.767
+     - 0.327
+     - 0.605 / 0.694 / 0.728
+     - 0.123
    * - ``cfg_clk``
      - 110, 0
-     - 1.785 / 1.996 / 2.127
-     - 0.342
-     - 0.755 / 0.844 / 0.885
-     - 0.129
+     - 1.787 / 1.995 / 2.121
+     - 0.334
+     - 0.756 / 0.844 / 0.883
+     - 0.127
 
 Every domain meets the plan's skew of 0.6 ns and its insertion delay target (2.7 ns for
 ``core_clk`` and ``link_clk``, 3.5 ns for ``port_clk``) at both corners. The latest slow-corner
-arrivals are 0.02 to 0.10 ns later than release 1.2's (2.116 ns on ``core_clk``, 2.100 ns on
-``link_clk`` and 1.638 ns on ``port_clk``, build of 16a43af), so a top that balances to the
-block's clock latency must take the figures of the release that it integrates. In ``shift`` all
+arrivals differ from release 1.3's (2.158 ns on ``core_clk``, 2.121 ns on ``link_clk`` and 1.733
+ns on ``port_clk``, build of f0288dd) by -0.016, -0.010 and +0.034 ns, so a top that balances to
+the block's clock latency must take the figures of the release that it integrates. In ``shift`` all
 four trees run from ``scan_clk`` through the same muxes, with the same insertion delays.
 
 Port budgets
@@ -102,7 +102,7 @@ Port budgets
 The budgets count from the mean clock arrival at each interface's port registers. The slack
 figures are the worst over all paths from the interface's inputs and to its outputs (clock pins
 aside), setup at the slow corner and hold at whichever corner is worse. They come from ``make
-handoff`` on the release 1.3 build (commit f0288dd, runs/release_1_3.rst), which times the
+handoff`` on the release 1.4 build (commit 88606f2, runs/release_1_4.rst), which times the
 hand-off netlist with its SPEF and SDC, one mode and corner per session, and writes
 ``build/handoff/logs/ports.txt``.
 Every hold minimum is at the fast corner.
@@ -120,32 +120,32 @@ Every hold minimum is at the fast corner.
      - func
      - 4.5
      - 4.0
-     - 3.827 / 4.751
-     - 0.091 / 0.133
+     - 3.832 / 4.757
+     - 0.090 / 0.138
    * - ``pio_``
      - func
      - 9.0
      - 10.0
-     - 8.965 / 8.497
-     - 0.052 / 0.170
+     - 8.956 / 8.519
+     - 0.048 / 0.169
    * - ``cfg_``
      - func
      - 16.0
      - 16.0
-     - 19.221 / 21.808
-     - 0.059 / 0.129
+     - 19.178 / 21.804
+     - 0.062 / 0.130
    * - ``scan_``
      - shift
      - 10.0
      - 10.0
-     - 27.186 / 27.210
-     - 0.114 / 0.308
+     - 27.208 / 27.187
+     - 0.135 / 0.318
    * - ``*_rst_n``
      - shift
      - 10.0
      - 
-     - 22.018 / 
-     - 0.125 / 
+     - 22.048 / 
+     - 0.127 / 
 
 In ``func`` the reset pins are asynchronous inputs, bounded inside the block by their
 synchronizers. Every input is driven in the SDC by an sg13g2_buf_4 and every output loads 20 fF.
@@ -159,10 +159,11 @@ TopMetal2 belongs to the chip, which may route over the whole block on it. Metal
 are obstructed over the whole outline in the abstract.
 
 The block draws 49.63 mW on the workload at the typical corner in the sign-off run of the release
-1.3 build (commit f0288dd, runs/release_1_3.rst), against 51.61 mW in release 1.2. Over half of it
+1.4 build (commit 88606f2, runs/release_1_4.rst), as in release 1.3 and against 51.61 mW in
+release 1.2. Over half of it
 is the clock network (26.75 mW), and 32.2% is in the flip-flops. With every TopMetal1 pin shape of a
 rail held at its ideal voltage (108 shapes on each rail), the block's own static IR drop at that
-power is 0.15% on ``VDD`` (1.78 mV) and 0.14% on ``VSS`` (1.71 mV), against 0.10% on both in
+power is 0.15% on ``VDD`` (1.77 mV) and 0.14% on ``VSS`` (1.71 mV), against 0.10% on both in
 release 1.2. The chip's grid and bumps take the rest of the 3% that the specification allows.
 
 Metal and active fill are the chip's. The block draws none, so the kit's density rules were not
@@ -185,7 +186,7 @@ The eight chains are stitched by position after placement, with a lock-up latch
 ``scan_out[N]`` is the last register's output through an AND gate with ``scan_en``, so it is low
 while ``scan_en`` is low. A chain shifts one bit per ``scan_clk`` cycle and needs as many cycles as
 it has registers; the lock-up latches add no cycle. The lengths and end registers below are those
-of the release 1.3 build (commit f0288dd, runs/release_1_3.rst), as ``flow/scan_stitch.tcl`` wrote
+of the release 1.4 build (commit 88606f2, runs/release_1_4.rst), as ``flow/scan_stitch.tcl`` wrote
 them to
 ``build/flow/reports/scan_chains.rpt``; register names are the final netlist's, without the
 ``$_DFF...`` suffix that synthesis gives them. The scan shift script of ``make final-checks``
@@ -257,9 +258,10 @@ ones, and scan does not test the gate enables. The registers behind each SRAM re
 while ``test_mode`` is high, so capture never reads SRAM data. Release 1.3 keeps release 1.2's
 protocol, pins, chain count and lock-up latches; its chains hold nine registers more than release
 1.2's 8,436: the eight threads' PC-write flags in ``thread_sched`` and one register of
-``link_rx``'s drop count, which the release 1.3 mends add. Since the stitch follows placement, every
-chain's end registers differ from release 1.2's, so patterns must be generated from the netlist of
-the release that is integrated.
+``link_rx``'s drop count, which the release 1.3 mends add. Release 1.4's chain report equals
+release 1.3's (lengths, end registers, lock-up latches and domains); the order inside a chain was
+not compared. Since the stitch follows placement, every chain's end registers differ from release
+1.2's, so patterns must be generated from the netlist of the release that is integrated.
 
 Views
 -----
@@ -413,12 +415,12 @@ cell that reaches several endpoints is divided evenly among them, so counts can 
 The slack is the class's worst hold path. The limit on the total is given in the tsu_tile
 specification, section Hold at the SRAM pins.
 
-The figures come from the final database of the release 1.3 build (commit f0288dd,
-runs/release_1_3.rst), with the SPEF of each corner, as ``make final-checks`` ran it there. The
+The figures come from the final database of the release 1.4 build (commit 88606f2,
+runs/release_1_4.rst), with the SPEF of each corner, as ``make final-checks`` ran it there. The
 flow SDC leaves ``test_mode`` free, so paths that exist only in ``shift`` (reset pins, and crossings
 whose clocks meet only on ``scan_clk``) are classed with the rest. No cell was left without a hold
-path through it. The share is of the 987,037.2 um2 of standard-cell area. Release 1.2 had 556 hold
-cells (9,043.0 um2, 0.91%).
+path through it. The share is of the 986,999.1 um2 of standard-cell area. Release 1.3 had 492 hold
+cells (8,014.2 um2, 0.81%) and release 1.2 had 556 (9,043.0 um2, 0.91%).
 
 .. list-table::
    :header-rows: 1
@@ -430,74 +432,74 @@ cells (9,043.0 um2, 0.91%).
      - Worst hold, fast (ns)
      - Worst hold, slow (ns)
    * - Macro pins
-     - 205.1
-     - 3,328.7
+     - 205.6
+     - 3,336.9
      - 0.34
-     - 0.041
-     - 0.138
+     - 0.044
+     - 0.147
    * - Reset pins
      - 2.9
      - 47.9
      - 0.00
-     - 0.119
-     - 0.360
+     - 0.122
+     - 0.358
    * - Link ports (``lrx_``, ``ltx_``)
      - 14.0
      - 228.6
      - 0.02
-     - 0.228
-     - 0.692
+     - 0.229
+     - 0.685
    * - Port block pins (``pio_``)
      - 31.0
      - 506.2
      - 0.05
-     - 0.258
-     - 0.688
+     - 0.251
+     - 0.685
    * - Register port (``cfg_``)
      - 45.0
      - 734.8
      - 0.07
-     - 0.229
-     - 0.615
+     - 0.230
+     - 0.620
    * - Scan ports
      - 2.0
      - 32.7
      - 0.00
-     - 0.174
-     - 0.523
+     - 0.173
+     - 0.514
    * - Other ports
      - 0.1
      - 1.1
      - 0.00
-     - 0.695
-     - 1.924
+     - 0.694
+     - 1.913
    * - Scan chains
      - 31.5
-     - 514.8
+     - 515.0
      - 0.05
-     - 0.247
-     - 0.722
+     - 0.250
+     - 0.728
    * - Domain crossings
      - 148.2
      - 2,419.6
      - 0.25
-     - 0.101
-     - 0.299
+     - 0.102
+     - 0.302
    * - Same domain
-     - 10.7
-     - 174.0
+     - 11.1
+     - 181.9
      - 0.02
-     - 0.281
-     - 0.744
+     - 0.278
+     - 0.740
    * - Other
      - 1.6
      - 25.8
      - 0.00
-     - 0.670
-     - 1.799
+     - 0.672
+     - 1.801
    * - Total
-     - 492
-     - 8,014.2
+     - 493
+     - 8,030.5
      - 0.81
      -
      -
@@ -512,9 +514,9 @@ The worst path of each class, at the fast corner, as the report prints it:
      - Start point
      - End point
    * - Macro pins
-     - link_clk
-     - ``u_link_tx.buffer_addr[8]``
-     - ``u_tx_buffer.u_sram/B_ADDR[8]``
+     - core_clk
+     - ``u_core_pipe.u_pipe_memory.wb_rd[4]``
+     - ``u_core_pipe.u_regfile_1.u_sram/A_ADDR[4]``
    * - Reset pins
      - scan_clk
      - ``cfg_rst_n``
@@ -525,8 +527,8 @@ The worst path of each class, at the fast corner, as the report prints it:
      - ``u_link_rx.in_check[3]/D``
    * - Port block pins
      - port_clk
-     - ``pio_in[29]``
-     - ``u_port_block.shift_in[29]/D``
+     - ``pio_in[0]``
+     - ``u_port_block.shift_in[120]/D``
    * - Register port
      - cfg_clk
      - ``cfg_wdata[22]``
@@ -556,10 +558,11 @@ The worst path of each class, at the fast corner, as the report prints it:
      - ``u_cfg_port.core_idle``
      - ``u_cfg_port.u_core_copy_clock_gate.u_cell_clone_3/GATE``
 
-At the slow corner the same paths are the worst, except in two classes:
-``u_link_rx.buffer_wdata[3]`` to ``u_rx_buffer.u_sram/A_DIN[3]`` on ``link_clk`` (macro pins) and
-``u_link_tx.read_tag_slot[2][3]`` to ``u_link_tx.fetched_slot[3]/D`` (same domain). Register names are given without the ``$_DFF...``
-suffix of the netlist.
+At the slow corner the same paths are the worst, except in three classes:
+``u_link_rx.buffer_wdata[3]`` to ``u_rx_buffer.u_sram/A_DIN[3]`` on ``link_clk`` (macro pins),
+``pio_in[29]`` to ``u_port_block.shift_in[29]/D`` (port block pins) and
+``u_link_tx.read_tag_slot[2][3]`` to ``u_link_tx.fetched_slot[3]/D`` (same domain). Register
+names are given without the ``$_DFF...`` suffix of the netlist.
 
 ``tests/cases/hold_report_sram_delays.tcl`` puts
 eight more delay cells in front of every SRAM address, data and mask pin, which takes the total far

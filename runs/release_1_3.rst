@@ -254,7 +254,10 @@ channel ends passes on both, since two packets for each of 8 channel ends fill o
 At 8 channel ends the bound of ``chan_switch`` is switched off by its parameter, so the laid-out
 tile's channel-end logic is that of release 1.2. The bound is shared by all channel ends of a
 buffer: at 16 or 24 channel ends, eight channel ends that are never read fill it, and packets for
-the others are then dropped and counted until one is read. No thread hangs. A descriptor that has
+the others are then dropped and counted until one is read. This record said that no thread hangs;
+that holds only up to 16 channel ends. From 17 on, 16 queued local packets and one open packet per
+channel end could take all 32 transmit slots, which release 1.4 mends (runs/release_1_4.rst,
+section The mend and its runs). A descriptor that has
 already entered the crossing when the core resets is cleared with the channel ends and not
 counted, like a packet waiting in a channel end's FIFO.
 

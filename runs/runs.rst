@@ -379,6 +379,20 @@ named in the first column.
      - 0
      - 987,037
      - 50.90% at the floorplan
+   * - :doc:`release_1_4`
+     - 88606f2
+     - routed, signed off: one uninterrupted ``make signoff`` from a clean clone, SIGNOFF PASS,
+       and the release run
+     - 0.31 / 0
+     - 1.05 / 0
+     - 8.50 / 0
+     - 18.11 / 0
+     - 16.703
+     - 0.043
+     - 0
+     - 0
+     - 986,999
+     - 50.90% at the floorplan
 
 The power grid's own record is :doc:`floorplan_power_grid`, the first sign-off run's is
 :doc:`signoff_first_pass` (on the working-folder tile) and the RTL freeze's is :doc:`rtl_freeze`.
@@ -393,7 +407,8 @@ clean build of 6d154a4 (:doc:`power_recovery`). ``routed_a6db8a6.png`` is the fi
 clean build of a6db8a6 (:doc:`rebuild_a6db8a6`), ``routed_e7d483c.png`` that of the clean build
 of e7d483c (:doc:`power_recovery`), ``routed_16a43af.png`` that of the clean build of 16a43af,
 the release 1.2 build (:doc:`release_1_2`), ``routed_a3f7a70.png`` that of the earlier,
-resumed release 1.3 build, and ``routed_f0288dd.png`` that of the release 1.3 build of f0288dd
-(:doc:`release_1_3`).
+resumed release 1.3 build, ``routed_f0288dd.png`` that of the release 1.3 build of f0288dd
+(:doc:`release_1_3`), and ``routed_88606f2.png`` that of the release 1.4 build of 88606f2
+(:doc:`release_1_4`).
 
 .. image:: routed.png

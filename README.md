@@ -8,19 +8,25 @@ and five SEC-DED check bits per cycle in each direction, cut-through pass-throug
 Four 8-bit ports run on an external strobe clock, and a request/acknowledge register port loads
 the route table, vectors and memory. The tile is laid out flat with nine SRAMs.
 
-![Routed tile of release 1.3](runs/routed_f0288dd.png)
+![Routed tile of release 1.4](runs/routed_88606f2.png)
 
-Release 1.3 mends three RTL bugs (a `THREAD_PC` write to a running thread that was usually lost,
-queued local packets that held every transmit slot from 16 channel ends on, and a local packet
-cut off by a long core reset that `LINK_DROPS` did not count) and builds the tile to the outline
-fixed at RTL freeze, one placement site wider than release 1.2. It is **signed off**: one
-uninterrupted `make signoff` of commit f0288dd from a clean clone gave **SIGNOFF PASS** (29 checks
-passed; frozen, rebuilt, levels and faults had nothing to judge, and record wrote the build's
-figures), with the project's final checks and the hand-off checks passing, and `signoff run
---release` on that build gave **SIGNOFF PASS** (30 checks passed).
-The tile draws **49.63 mW** on the workload and has **987,037 um2** of standard cells
-(runs/release_1_3.rst). `signoff` is the project's sign-off tool, and only SIGNOFF PASS from it is a
+Release 1.4 mends one RTL bug: from 17 channel ends on, queued local packets and one open packet
+per channel end could take every transmit slot, and a thread that had to send before anything was
+read waited for ever. Queued local packets now hold at most 32 - `NUM_CHANENDS` transmit slots
+from 17 channel ends on. The tile is laid out at 8 channel ends, where the mend changes no logic,
+and was built anew. It is **signed off**: one uninterrupted `make signoff` of commit 88606f2 from a
+clean clone gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels and faults had nothing
+to judge, and record wrote the build's figures), with the project's final checks and the hand-off
+checks passing, and `signoff run --release` on that build gave **SIGNOFF PASS** (30 checks passed).
+The tile draws **49.63 mW** on the workload and has **986,999 um2** of standard cells
+(runs/release_1_4.rst). `signoff` is the project's sign-off tool, and only SIGNOFF PASS from it is a
 sign-off.
+
+Release 1.3 (the clean build of f0288dd, runs/release_1_3.rst) mended three RTL bugs (a
+`THREAD_PC` write to a running thread that was usually lost, queued local packets that held every
+transmit slot from 16 channel ends on, and a local packet cut off by a long core reset that
+`LINK_DROPS` did not count) and built the tile to the outline fixed at RTL freeze, one placement
+site wider than release 1.2. It was signed off the same way.
 
 Release 1.2 (the clean build of 16a43af, runs/release_1_2.rst) was signed off the same way.
 
@@ -38,25 +44,26 @@ either: a clean rebuild stopped in the third ECO round (runs/rebuild_4e88351.rst
 
 ## Targets and measured results
 
-Release 1.3's figures come from the clean build of f0288dd (runs/release_1_3.rst): the sign-off
-report of its `make signoff`, and `make final-checks` on its final views. Release 1.2's come from the clean build of 16a43af (runs/release_1_2.rst).
+Release 1.4's figures come from the clean build of 88606f2 (runs/release_1_4.rst): the sign-off
+report of its `make signoff`, and `make final-checks` on its final views. Release 1.3's come from
+the clean build of f0288dd (runs/release_1_3.rst).
 
-| Target | Bound | Release 1.2 (16a43af) | Release 1.3 (f0288dd) | Source |
+| Target | Bound | Release 1.3 (f0288dd) | Release 1.4 (88606f2) | Source |
 | --- | --- | --- | --- | --- |
 | Instructions per 1000 core cycles, eight threads ready | at least 1000 | 1000 | 1000 | sign-off `goals` |
 | Link receive, bytes per 1000 link cycles | at least 1000 | 1000 | 1000 | the same |
 | Link transmit, bytes per 1000 link cycles | at least 1000 | 1000 | 1000 | the same |
 | Pass-through latency, link cycles | at most 9 | 7 | 7 | the same |
-| Setup, slow corner, func and shift | met | func +0.114 ns (`u_cfg_port.core_addr[0]` to a thread's `pc_q[2]`), shift +16.271 ns | func +0.334 ns (`u_chan_switch.allocated_slot[3]` to `io_rdata[12]`), shift +16.719 ns | sign-off `slack` |
-| Hold, every corner, both modes | met | +0.037 ns (func, fast corner), shift +0.042 ns | +0.041 ns (func, fast corner), shift +0.045 ns | the same |
-| Hold buffers and delay cells | under 8% of cell area | 0.91% (556 cells, 9,043 um2) | 0.81% (492 cells, 8,014 um2) | `make hold-report` in `make final-checks` |
-| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | slow: core_clk 0.381, link_clk 0.389, port_clk 0.302, cfg_clk 0.161 ns; fast: at most 0.221 ns | slow: core_clk 0.404, link_clk 0.431, port_clk 0.324, cfg_clk 0.342 ns; fast: at most 0.247 ns | `make clock-report` in `make final-checks` |
-| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | slow: core_clk 2.116, link_clk 2.100, port_clk 1.638 ns | slow: core_clk 2.158, link_clk 2.121, port_clk 1.733 ns | the same |
-| Static IR drop per rail | under 3% | 0.10% (1.2 mV) | 0.15% (1.78 mV) | sign-off `ir`, fed over the TopMetal1 pins |
-| Power (typical corner, the workload run) | at most 72 mW | 51.61 mW | **49.63 mW** | sign-off `power` |
-| Standard-cell area (`cell_area_um2`) | at most 1,000,000 um2 | 994,150 um2 | **987,037 um2** | the same |
-| Die area | at least 3,556,800 and at most 3,557,100 um2 (the outline of the RTL freeze) | 3,556,387 um2 (2719.20 x 1307.88 um, under the lower bound added since) | 3,557,015 um2 (2719.68 x 1307.88 um) | sign-off `goals` |
-| Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 33,624 logic cells | 33,719 logic cells, 23% under the corrected plan, since the clock gates replaced the recirculating muxes | sign-off `size`; runs/cell_count.rst |
+| Setup, slow corner, func and shift | met | func +0.334 ns (`u_chan_switch.allocated_slot[3]` to `io_rdata[12]`), shift +16.719 ns | func +0.314 ns (the same path), shift +16.703 ns | sign-off `slack` |
+| Hold, every corner, both modes | met | +0.041 ns (func, fast corner), shift +0.045 ns | +0.043 ns (func, fast corner), shift +0.049 ns | the same |
+| Hold buffers and delay cells | under 8% of cell area | 0.81% (492 cells, 8,014 um2) | 0.81% (493 cells, 8,031 um2) | `make hold-report` in `make final-checks` |
+| Clock skew per domain, registers and SRAM clock pins | under 0.6 ns | slow: core_clk 0.404, link_clk 0.431, port_clk 0.324, cfg_clk 0.342 ns; fast: at most 0.247 ns | slow: core_clk 0.408, link_clk 0.428, port_clk 0.327, cfg_clk 0.334 ns; fast: at most 0.246 ns | `make clock-report` in `make final-checks` |
+| Insertion delay | core and link under 2.7 ns, port under 3.5 ns | slow: core_clk 2.158, link_clk 2.121, port_clk 1.733 ns | slow: core_clk 2.142, link_clk 2.111, port_clk 1.767 ns | the same |
+| Static IR drop per rail | under 3% | 0.15% (1.78 mV) | 0.15% (1.77 mV) | sign-off `ir`, fed over the TopMetal1 pins |
+| Power (typical corner, the workload run) | at most 72 mW | 49.63 mW | **49.63 mW** | sign-off `power` |
+| Standard-cell area (`cell_area_um2`) | at most 1,000,000 um2 | 987,037 um2 | **986,999 um2** | the same |
+| Die area | at least 3,556,800 and at most 3,557,100 um2 (the outline of the RTL freeze) | 3,557,015 um2 (2719.68 x 1307.88 um) | 3,557,015 um2 (2719.68 x 1307.88 um) | sign-off `goals` |
+| Cells (planned about 44,000 logic cells at NUM_CHANENDS = 8, as the specification corrected it at the first synthesis from about 31,000) | nearest with NUM_CHANENDS 8 to 24 | 33,719 logic cells | 33,719 logic cells, 23% under the corrected plan, since the clock gates replaced the recirculating muxes | sign-off `size`; runs/cell_count.rst |
 
 ## What is closed and what is open
 
@@ -66,12 +73,15 @@ Closed:
   review table, each finding with its covering run and result, apart from the open rows below.
 - The Murphi models of the packet-buffer crossings and the east output (`make model`: three models
   and four bad-rule variants, each caught). Their five counterexamples are bench cases.
-- The RTL at `NUM_CHANENDS` = 8 (runs/rtl_freeze.rst), with release 1.2's gating and release
-  1.3's three mends: a `THREAD_PC` write to a running thread takes effect at its next fetch, queued
-  packets hold at most 16 slots of each packet buffer above 8 channel ends, and a local packet cut
-  off by a core reset is counted in `LINK_DROPS` however long the reset lasts. Each mend has a run
-  of `make bench-extra` that fails on the RTL of release 1.2 and passes now (`pc_write`,
-  `local_slots` at 16 and 24 channel ends, `reset_local`; runs/release_1_3.rst). The locked
+- The RTL at `NUM_CHANENDS` = 8 (runs/rtl_freeze.rst), with release 1.2's gating, release
+  1.3's three mends and release 1.4's one: a `THREAD_PC` write to a running thread takes effect at
+  its next fetch; above 8 channel ends, queued packets hold at most 16 receive slots and 16
+  transmit slots, or 32 - `NUM_CHANENDS` transmit slots from 17 channel ends on, so that every
+  channel end can always open a packet; and a local packet cut off by a core reset is counted in
+  `LINK_DROPS` however long the reset lasts. Each mend has a run of `make bench-extra` that fails
+  on the RTL before it and passes now (`pc_write`, `local_slots` at 16 and 24 channel ends and
+  `reset_local` against release 1.2, runs/release_1_3.rst; `open_slots` at 24 channel ends and
+  `local_slots` at 17 against release 1.3, runs/release_1_4.rst). The locked
   testbench passes unchanged on the RTL, the synthesized netlist and the final netlist. Coverage
   is 100% of lines and branches with one unreachable case default excluded. Mutants: 28 of 30 over
   all modules and 19 of 20 in control logic (runs/mutants.rst).
@@ -90,23 +100,29 @@ Closed:
   all eight chains, the hold-cell share, the clock report at both corners, the outline and
   utilization at the floorplan (the outline of the RTL freeze, at most 53%), the congested-route stop, the
   ECO legalization and antenna checks, and the tree stage's gate clone check. Each script fails on
-  its bad input in `tests/cases` (all passed in the builds of 16a43af and f0288dd).
+  its bad input in `tests/cases` (all passed in the builds of 16a43af, f0288dd and 88606f2).
 
 Open, or not checked:
 
-- The 16-slot bound on queued packets is shared by all channel ends of a buffer. At 16 or 24
-  channel ends, eight channel ends that are never read fill it, and packets for the others are then
-  dropped and counted in `CORE_DROPS` until one is read; no thread hangs. Only the tile at 8 channel
-  ends, where the bound is never reached, is laid out.
+- The bounds on queued packets are shared by all channel ends of a buffer (Interface of
+  tsu_tile, section Channel ends): 16 receive slots, and 16 transmit slots or 32 - `NUM_CHANENDS`
+  from 17 channel ends on. Above 8 channel ends, channel ends that are never read can fill a bound,
+  and packets for the others are then dropped and counted in `CORE_DROPS` until one is read. No
+  thread waits for a transmit slot for ever while `ltx_stop` lets packets leave east: open packets
+  and queued local packets together hold at most 31 slots when a channel end with no open packet
+  writes. The runs show it at 8, 16, 17 and 24 channel ends (`open_slots`, `local_slots`); the other
+  settings are not simulated. Only the tile at 8 channel ends, where neither bound is reached, is
+  laid out.
 - The `pc_write` run's writes to a halted thread pass on the RTL of release 1.2 as well: a
   register-port write reaches a halted thread at least 33 core cycles after its last issue, so no
   run shows the in-flight case of a halted thread failing before the mend.
 - A descriptor that has already entered the crossing when the core resets is cleared with the
   channel ends and not counted in `LINK_DROPS`, like a packet already in a channel end's FIFO.
 
-- The I/O read register stage (design review PR-3) is not built. In release 1.3 the I/O read is
-  again the worst path at sign-off: `u_chan_switch.allocated_slot[3]` to
-  `u_chan_switch.io_rdata[12]`, +0.334 ns at the slow corner (runs/release_1_3.rst). In release
+- The I/O read register stage (design review PR-3) is not built. In releases 1.3 and 1.4 the I/O
+  read is again the worst path at sign-off: `u_chan_switch.allocated_slot[3]` to
+  `u_chan_switch.io_rdata[12]`, +0.314 ns at the slow corner in release 1.4 (runs/release_1_4.rst)
+  and +0.334 ns in release 1.3. In release
   1.2, on the project's own STA with sign-off's slow-corner SPEF of 16a43af, it had +0.401 ns to
   `u_chan_switch.io_rdata` and +0.872 ns to `u_port_block.io_rdata` (runs/power_recovery.rst,
   section I/O read at sign-off).
@@ -126,11 +142,12 @@ Open, or not checked:
   four-state reset check's RTL stage the enables of link_tx's header and table gates are unknown.
   That stage passes on its outputs; the netlist stage simulates the synthesized cells instead.
 - The ECO path for an incremental route without the router's rerouting line (750a037) was not
-  taken in the release 1.2 or 1.3 builds; it was run only on one ECO round of e7d483c's database.
-- An ECO round with nothing to mend keeps the routed database and does not start the router. Only
-  the fourth round of the earlier, resumed release 1.3 build took that path (runs/release_1_3.rst,
-  section The earlier build). In the build of f0288dd every round began with electrical violations
-  (168, 9, 3 and 6) and routed.
+  taken in the release 1.2, 1.3 or 1.4 builds; it was run only on one ECO round of e7d483c's
+  database.
+- An ECO round with nothing to mend keeps the routed database and does not start the router. The
+  fourth round of the release 1.4 build took that path (runs/release_1_4.rst), as did that of the
+  earlier, resumed release 1.3 build; in the release 1.3 build of f0288dd every round began with
+  electrical violations and routed.
 - No clean build of release 1.1 with the hold margin of 6d154a4 was run; release 1.2 supersedes it.
 - DRC density rules are not switched on in `signoff/tsu_tile.toml`, because the block draws no
   metal or active fill; fill is the chip's (doc/integration.rst). The release run's DRC left out
@@ -138,6 +155,16 @@ Open, or not checked:
   clean build's own sign-off ran them.
 
 ## Releases
+
+Release 1.4 is the tile of the clean build of commit 88606f2, recorded by the commit that adds
+runs/release_1_4.rst, which changes only records and documents against 88606f2. Delivered: the
+same set of views as release 1.3, rebuilt by `make handoff` from the release 1.4 build, with
+doc/integration.rst updated to its clocks, port budgets, power and hold cells. Checked by: `make
+signoff` from a clean clone in one piece (SIGNOFF PASS) and `signoff run --release` on its build
+(SIGNOFF PASS). For the chip team, pins, outline, power pins, the test protocol and the scan
+chains' lengths and end registers are those of release 1.3; the clock trees' latest slow-corner
+arrivals differ by -0.016 to +0.034 ns. No ECO or metal-change script of release 1.3 became
+unneeded: the build ran the same four ECO rounds, the fourth with nothing to mend.
 
 Release 1.3 is the tile of the clean build of commit f0288dd, recorded by the commit that brings
 runs/release_1_3.rst up to that build, which changes only records and documents against f0288dd.
@@ -185,7 +212,7 @@ KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make signoff` | every stage to the GDS, then `signoff run` on all checks with `--record`, the project's own checks on the final views, and the hand-off views |
 | `make handoff` | GDS, netlist, abstract LEF, pin order, SPEF, Liberty per corner and SDC per mode in `build/handoff/` (doc/integration.rst) |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
-| `make bench-extra` | the testbench's runs beyond sign-off's twelve (`pc_write`, `reset_local`, `local_slots`), with the tile built by Verilator at 8 channel ends and `local_slots` also at 16 and 24 |
+| `make bench-extra` | the testbench's runs beyond sign-off's twelve (`pc_write`, `reset_local`, `local_slots`, `open_slots`), with the tile built by Verilator at 8 channel ends and `local_slots` and `open_slots` also at 16, 17 and 24 |
 | `make mutants` | the testbench and its mutant check |
 | `make coverage` | the testbench with its coverage and mutant checks, as CI runs it |
 | `make early` | `signoff run --early` on the placed database |
